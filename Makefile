@@ -21,7 +21,7 @@ ABC_DELAY_PS ?= 7000
 DONT_USE ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*
 
 # Floorplan
-DIE_SIDE ?= 2350
+DIE_SIDE ?= 2393.5
 
 export DESIGN NUM_THREADS BUILD_DIR FLOW_DIR PLATFORM_DIR SRAM_DIR MACROS
 export RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS DONT_USE DIE_SIDE
@@ -32,7 +32,7 @@ YOSYS := TMPDIR=/tmp yosys -q
 COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl
 
 .PHONY: all synth floorplan scan pdn global_place stitch place \
-	cts global_route route final gds check-place check-floorplan check-floorplan-bad clean \
+	cts global_route route eco final gds check-place check-floorplan check-floorplan-bad clean \
 	cases bench verify early ci picture FORCE
 .DELETE_ON_ERROR:
 
@@ -48,6 +48,7 @@ place: $(BUILD_DIR)/6_place.odb
 cts: $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_grt.odb
 route: $(BUILD_DIR)/9_route.odb
+eco: $(BUILD_DIR)/9_eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -89,7 +90,7 @@ $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_stitch.odb $(STAMPS)/detail_place.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/detail_place.log $(FLOW_DIR)/detail_place.tcl
 
 # Stages after the clock tree share their report procedures
-ROUTE_STAGES := cts scan_hold global_route detail_route final
+ROUTE_STAGES := cts scan_hold global_route detail_route eco final
 $(ROUTE_STAGES:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(FLOW_DIR)/$*.tcl $(COMMON) $(FLOW_DIR)/route_reports.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
@@ -105,13 +106,16 @@ $(BUILD_DIR)/8_grt.odb: $(BUILD_DIR)/7_scan_hold.odb $(STAMPS)/global_route.sha
 $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_grt.odb $(STAMPS)/detail_route.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/detail_route.log $(FLOW_DIR)/detail_route.tcl
 
+# Repair what the routed wires show, and reroute only the changed nets
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_route.odb $(STAMPS)/eco.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl
+
 # The final stage also writes final.def, final.v and final.spef
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_route.odb $(STAMPS)/final.sha
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_eco.odb $(STAMPS)/final.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/final.log $(FLOW_DIR)/final.tcl
 
-# GDS with the kit's cell layouts, seal ring and metal fill
-# The kit's fill script is run without its Activ and GatPoly step, which does
-# not finish in reasonable time on a die of this size.
+# GDS with the kit's cell layouts and seal ring
+# The fill step that makes final.gds from it is in mk/fill.mk.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_DIR)/lef/$(MACROS).lef
@@ -123,18 +127,16 @@ KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 
 $(STAMPS)/gds.sha: FORCE
 	@$(STAMP) $@ "$(DIE_SIDE) $(GDS_CELLS)" $(FLOW_DIR)/stream_gds.py
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(STAMPS)/gds.sha
+$(BUILD_DIR)/final_sealed.gds: $(BUILD_DIR)/final.odb $(STAMPS)/gds.sha
 	klayout -zz -r $(FLOW_DIR)/stream_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd top=$(DESIGN) \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd output=$(BUILD_DIR)/final_cells.gds
 	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(BUILD_DIR)/final_cells.gds \
-	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$(BUILD_DIR)/final_sealed.gds
-	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
-	  $(BUILD_DIR)/final_sealed.gds
+	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$@
 
 # Picture of the routed chip, without fill
 .PHONY: routed-picture
-routed-picture: $(BUILD_DIR)/final.gds
+routed-picture: $(BUILD_DIR)/final_sealed.gds
 	klayout -zz -r $(FLOW_DIR)/picture.py -rd gds=$(BUILD_DIR)/final_sealed.gds \
 	  -rd layers=$(KIT_KLAYOUT)/tech/sg13g2.lyp -rd output=doc/figures/$(DESIGN)_routed.png
 
@@ -177,9 +179,37 @@ verify:
 early: $(BUILD_DIR)/6_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/6_place.odb --out build/signoff/early
 
+# Whole sign-off of the chip
+# Every step runs even where an earlier one failed. The target fails unless
+# sign-off ends in SIGNOFF PASS and the BIST power run, the own checks, the
+# scan flush and the four-state simulation of the final netlist all pass.
+# It also writes the hand-off views.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff/logs
+.PHONY: signoff
+signoff: gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	echo "signoff: whole run into $(SIGNOFF_RUN)"; \
+	$(SIGNOFF) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/full.log 2>&1; \
+	tail -n 40 $(SIGNOFF_LOGS)/full.log; \
+	tail -n 1 $(SIGNOFF_LOGS)/full.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
+	for window in bist idle; do \
+	  echo "signoff: $$window power run into build/signoff/$$window"; \
+	  signoff run signoff/$(DESIGN)_$$window.toml --only power,ir --out build/signoff/$$window \
+	    > $(SIGNOFF_LOGS)/$$window.log 2>&1 || failed="$$failed $$window-power"; \
+	  tail -n 8 $(SIGNOFF_LOGS)/$$window.log; \
+	done; \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_RUN=$(SIGNOFF_RUN) BIST_RUN=$(BIST_RUN) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS, and every own check passed"
+
 # Continuous integration
-ci: verify place check-place check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad
-	@echo "ci: 10 passed, 0 failed"
+ci: verify place check-place check-place-bad check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -228,7 +258,8 @@ xcheck-bad:
 
 # Own checks of the targets that sign-off does not measure
 # They read the final database and GDS and the sign-off run of the chip. The
-# BIST run is a second sign-off run with the bist test as its power workload.
+# BIST run is a second sign-off run whose power window is the first BIST
+# interval of the bist test.
 SIGNOFF_RUN ?= build/signoff/full
 BIST_RUN ?= build/signoff/bist
 OWN_DIR ?= $(BUILD_DIR)/own_checks
@@ -270,16 +301,19 @@ clock-latency-bad: $(OWN_ODB) | $(OWN_DIR)/.dir
 utilization: $(OWN_ODB) | $(OWN_DIR)/.dir
 	UTILIZATION_ODB=$(OWN_ODB) $(OPENROAD) -log $(OWN_DIR)/utilization.log scripts/utilization.tcl
 
-# The check must reject a copy without the eight SRAM macros
+# The check must reject a copy whose die is cut back to the 2350 um of place-01
 utilization-bad: $(OWN_ODB) | $(OWN_DIR)/.dir
-	DAMAGE=macros DAMAGE_ODB=$(OWN_ODB) DAMAGE_OUT=$(OWN_DIR)/bad_macros.odb \
-	  $(OPENROAD) -log $(OWN_DIR)/damage_macros.log scripts/damage_copy.tcl
-	@if UTILIZATION_ODB=$(OWN_DIR)/bad_macros.odb $(OPENROAD) -log $(OWN_DIR)/utilization_bad.log scripts/utilization.tcl; then \
-	  echo "utilization-bad: the check passed a core without its macros"; exit 1; \
-	elif ! grep -q "FAIL core utilization" $(OWN_DIR)/utilization_bad.log; then \
-	  echo "utilization-bad: the check failed for another reason than the utilization"; exit 1; \
+	printf '%s\n' 'read_db $(OWN_ODB)' 'set block [ord::get_db_block]' \
+	  'set dbu [$$block getDbUnitsPerMicron]' \
+	  '$$block setDieArea [odb::new_Rect 0 0 [expr {2350 * $$dbu}] [expr {2350 * $$dbu}]]' \
+	  'write_db $(OWN_DIR)/bad_outline.odb' > $(OWN_DIR)/damage_outline.tcl
+	$(OPENROAD) -log $(OWN_DIR)/damage_outline.log $(OWN_DIR)/damage_outline.tcl
+	@if UTILIZATION_ODB=$(OWN_DIR)/bad_outline.odb $(OPENROAD) -log $(OWN_DIR)/utilization_bad.log scripts/utilization.tcl; then \
+	  echo "utilization-bad: the check passed a 2350 um die"; exit 1; \
+	elif ! grep -q "FAIL die 2350.000 x 2350.000 um" $(OWN_DIR)/utilization_bad.log; then \
+	  echo "utilization-bad: the check failed for another reason than the die size"; exit 1; \
 	else \
-	  echo "utilization-bad: the check rejected the core without its macros, as it must"; \
+	  echo "utilization-bad: the check rejected the 2350 um die, as it must"; \
 	fi
 
 tm2-spacing: $(OWN_GDS)
@@ -302,7 +336,7 @@ $(OWN_DIR)/supply_shapes.tsv: $(OWN_ODB) scripts/supply_shapes.tcl | $(OWN_DIR)/
 	SHAPES_ODB=$(OWN_ODB) SHAPES_FILE=$@ $(OPENROAD) -log $(OWN_DIR)/supply_shapes.log scripts/supply_shapes.tcl
 
 em-check: $(OWN_DIR)/supply_shapes.tsv
-	python3 scripts/em_check.py --shapes $< --lef $(TECH_LEF) \
+	python3 scripts/em_check.py --shapes $< --lef $(TECH_LEF) --table $(OWN_DIR)/em_check.tsv \
 	  --workload b_pulse=$(SIGNOFF_RUN)/ir --workload bist=$(BIST_RUN)/ir
 
 # The check must reject a copy of the B-pulse currents with 50 mA through one TopVia1 array
@@ -316,14 +350,14 @@ em-check-bad: $(OWN_DIR)/supply_shapes.tsv
 	cat $(OWN_DIR)/em_check_bad.log; \
 	if [ $$status = 0 ]; then \
 	  echo "em-check-bad: the check passed 50 mA through one TopVia1 array"; exit 1; \
-	elif ! grep -q "VDD FAIL worst via on TopVia1" $(OWN_DIR)/em_check_bad.log; then \
+	elif ! grep -q "damaged VDD via TopVia1 FAIL" $(OWN_DIR)/em_check_bad.log; then \
 	  echo "em-check-bad: the check failed for another reason than the TopVia1 current"; exit 1; \
 	else \
 	  echo "em-check-bad: the check rejected the TopVia1 array, as it must"; \
 	fi
 
-ir-restate:
-	python3 scripts/ir_restate.py $(SIGNOFF_RUN)/report.json
+ir-restate: | $(OWN_DIR)/.dir
+	python3 scripts/ir_restate.py $(SIGNOFF_RUN)/report.json --table $(OWN_DIR)/ir_restate.tsv
 
 # The check must reject a copy of the report with 1.7% drop at peak power on every rail
 ir-restate-bad: | $(OWN_DIR)/.dir
@@ -332,8 +366,11 @@ ir-restate-bad: | $(OWN_DIR)/.dir
 	cat $(OWN_DIR)/ir_restate_bad.log; \
 	if [ $$status = 0 ]; then \
 	  echo "ir-restate-bad: the check passed 2.1% at 1.25 times peak power"; exit 1; \
-	elif ! grep -q "FAIL 1.700% at peak power" $(OWN_DIR)/ir_restate_bad.log; then \
+	elif ! grep -q "VDD FAIL 1.700% at peak power" $(OWN_DIR)/ir_restate_bad.log; then \
 	  echo "ir-restate-bad: the check failed for another reason than the restated drop"; exit 1; \
 	else \
 	  echo "ir-restate-bad: the check rejected the restated drop, as it must"; \
 	fi
+
+# Make fragments of the later stages and reports
+include $(wildcard mk/*.mk)
