@@ -1,8 +1,10 @@
 # Baguio-PC reports after the clock tree
 
-# Report insertion delay and skew of core_clk at each corner
-# The latency counts from the core_clk port, so the pad is included. The skew
-# is the late arrival less the early one, derates included.
+# Report insertion delay and arrival spread of core_clk at each corner
+# The latency counts from the core_clk port, so the pad is included. The
+# spread is the latest late arrival less the earliest early one, so it counts
+# the derates and is wider than the skew that scripts/clock_latency.tcl
+# measures under one derate.
 proc report_clock_insertion {stage} {
   set report $::env(BUILD_DIR)/reports/${stage}_clock.rpt
   file delete $report
@@ -23,7 +25,7 @@ proc report_clock_insertion {stage} {
     if {$start < 0 || ![regexp {([-0-9.]+)\s+([-0-9.]+) latency\s+([-0-9.]+) skew} [string range $section $start end] match early late skew]} {
       error "flow: no core_clk latency at the $scene corner in $report"
     }
-    puts [format "flow: %s core_clk %s: insertion %.3f ns (earliest %.3f ns), skew %.3f ns" $stage $scene $late $early $skew]
+    puts [format "flow: %s core_clk %s: insertion %.3f ns (earliest %.3f ns), spread with derates %.3f ns" $stage $scene $late $early $skew]
   }
 }
 
@@ -56,4 +58,22 @@ proc report_routed_stage {stage parasitics} {
   report_checks -scenes fast -path_delay min -group_path_count 5 >> $report
   report_checks -scenes slow -path_delay max -through $read_pins -group_path_count 8 -endpoint_path_count 1 -unique_paths_to_endpoint >> $report
   report_design_area >> $report
+}
+
+# Extract the routed wires and read them at each corner
+# The kit's rules hold one model. Sign-off scales its capacitance by 1.12 at
+# the slow corner and 0.88 at the fast one, and leaves resistance alone, so
+# the flow does the same.
+proc extract_corners {prefix} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 typ
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef ${prefix}_typ.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${prefix}_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef ${prefix}_fast.spef
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }
