@@ -332,6 +332,7 @@ class Expected:
     flags: int = 0
     cut: bool = False
     took_copy: bool = True
+    fault: bool = False
 
 
 class Timebase:
@@ -384,6 +385,9 @@ class Sweep:
         self.stopped = False
         self.entry = None
         self.fifo_fault = False
+        self.fault_from = None
+        self.unsafe_from = None
+        self.care_index = None
 
     @property
     def final(self):
@@ -547,6 +551,16 @@ class Chip:
         """Stop the running sweep, trimming its display output if it had any."""
         sweep = self.sweep
         self.sweep = None
+
+        # Keep the FIFO fault of a sweep cut after it, and refuse a cut that may come before or after it
+        if sweep.fifo_fault:
+            if min_sample >= sweep.fault_from:
+                self.fifo_error = 1
+                low, high, bits = self.dont_care[sweep.care_index]
+                cut_ps = self.timebase.edge(max_sample) + TAG_LATENCY_PS + 1 * US
+                self.dont_care[sweep.care_index] = (low, min(high, cut_ps), bits)
+            elif max_sample >= sweep.unsafe_from:
+                raise AmbiguousPlan(f"sweep at sample {sweep.tag} is cut while a FIFO fault may be coming")
         if sweep.entry is not None:
             entry = sweep.entry
             done_max = max_sample - sweep.tag - self.taps + 2
@@ -670,6 +684,34 @@ class Chip:
         self.log_status(time_ps)
         return outcome
 
+    def trigger_meets_prefill_restart(self, tag, accepted):
+        """A trigger whose sweep a restart stops in its prefill, before sample 0 is read."""
+        time_ps = self.timebase.edge(tag) + TAG_LATENCY_PS
+        racing = [item for item in self.landings if self.near(item[0], time_ps)]
+        if len(racing) != 1 or not racing[0][2]:
+            raise AmbiguousPlan(f"trigger at sample {tag} meets no single restart")
+        self.landings.remove(racing[0])
+        self.advance(time_ps)
+        _, config, restart, bist_start = racing[0]
+        self.last_landing = (-10 * US, False)
+        self.last_sweep_edge = -10 * US
+        self.last_bearing_start = -10 * US
+        outcome = self.trigger(tag, accepted)
+        if outcome != "sweep" or self.sweep.entry is not None:
+            raise AmbiguousPlan(f"trigger at sample {tag} must start a sweep without display output")
+
+        # Stop the sweep before it reads a sample
+        self.sweep = None
+        self.last_sweep_edge = -10 * US
+        self.last_bearing_start = -10 * US
+        self.land(time_ps, config, restart, bist_start)
+        self.last_landing = (-10 * US, False)
+
+        # Take the trigger again, since it still waits at the FIFO head
+        outcome = self.trigger(tag, accepted)
+        self.log_status(time_ps)
+        return outcome
+
     def handle_trigger(self, tag, time_ps, was_a):
         if self.bist_state == BIST_RUNNING:
             self.dropped = (self.dropped + 1) & 0xFFFF
@@ -707,6 +749,10 @@ class Chip:
             drift = (self.timebase.edge(index) - start - offset * READ_PERIOD_PS) / self.timebase.period_at(index)
             loss = max(loss, drift)
             gain = max(gain, -drift)
+            if sweep.unsafe_from is None and (loss > FIFO_SAFE_WORDS or gain > FIFO_SAFE_WORDS):
+                sweep.unsafe_from = index
+            if sweep.fault_from is None and (loss >= FIFO_EMPTY_WORDS or gain >= FIFO_FULL_WORDS):
+                sweep.fault_from = index
         if loss >= FIFO_EMPTY_WORDS or gain >= FIFO_FULL_WORDS:
             sweep.fifo_fault = True
         elif loss > FIFO_SAFE_WORDS or gain > FIFO_SAFE_WORDS:
@@ -716,6 +762,7 @@ class Chip:
             extra = int(math.ceil(gain))
             sweep.samples += extra
             end = self.timebase.edge(sweep.final) + TAG_LATENCY_PS
+            sweep.care_index = len(self.dont_care)
             self.dont_care.append((start, end + 1 * US, field_mask(12, 1)))
 
     def start_sweep(self, tag):
@@ -740,11 +787,11 @@ class Chip:
         if sweep.fifo_fault:
             self.bearing.fifo_fault = True
         words = self.bearing.pulse(samples_i, samples_q, is_b, pair)
-        if words is not None and getattr(self.bearing, "fifo_fault", False):
-            raise AmbiguousPlan(f"bearing ending at sample {tag} has a FIFO fault, so its display is not defined")
         if words is not None:
+            # A FIFO fault leaves the values of the bearing's words undefined, but not their number
             entry = Expected(words=words, min_words=len(words), max_words=len(words),
-                             deadline_sample=sweep.final, start_sample=tag, took_copy=self.took_copy)
+                             deadline_sample=sweep.final, start_sample=tag, took_copy=self.took_copy,
+                             fault=getattr(self.bearing, "fifo_fault", False))
             sweep.entry = entry
             self.expected.append(entry)
         self.sweep = sweep
