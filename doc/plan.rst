@@ -530,6 +530,26 @@ total, against the limit of 3.5 ns          3.14 ns
 
 Skew at the registers must stay within 0.6 ns.
 
+Clock skew
+~~~~~~~~~~
+
+Insertion delay and skew of ``core_clk`` are measured in func mode at the
+slow, typical and fast corners, on the extracted layout and with the 5%
+early and late derates of the functional constraints. The sinks are all
+clock pins that ``core_clk`` reaches in this mode: the ungated registers, the
+registers behind the ``sg13g2_slgcp_1`` clock gates and the ``A_CLK`` pins of
+the eight SRAMs. A falling-edge sink is measured from the falling edge.
+Registers that ``clock_mux`` moves onto ``core_clk`` in shift mode belong to
+``adc_clk`` and ``ring_clk`` here, and are not sinks.
+
+The insertion delay is the latest late arrival, counted from the
+``core_clk`` port so that the pad is included. The skew is the latest
+arrival less the earliest one under the same derate, taken for the late and
+for the early arrivals, whichever spread is wider. A late arrival less an
+early one is not used, because it would count the derates as skew, and the
+setup and hold checks already carry them with the common path pessimism
+removed. Both figures are held to the limits above at every corner.
+
 Timing budgets
 --------------
 
@@ -573,21 +593,43 @@ Power
 -----
 
 Peak load is the B pulse under full-scale sea clutter, with the correlator,
-the tracker and all eight macros active. Its power is estimated at 40 mW,
-about 33 mA at 1.2 V, until sign-off gives a figure for the last B pulse of
-the testbench's workload run.
+the tracker and all eight macros active. The first estimate was 40 mW. Run
+route-01 measured 61.9 mW at the typical corner, averaged over the whole
+workload run. Over the last B pulse alone (the window between the
+testbench's ``power_from_ns`` and ``power_to_ns``) the same database draws
+83.5 mW, of which 28.7 mW is in the output pads on the 3.3 V I/O supply and
+54.8 mW is on VDD. The margins below are derived from the B-pulse figure,
+45.7 mA per rail at 1.2 V and 57.1 mA at 1.25 times. The Baguio-PC power
+report gives every figure with its run.
 
 The static drop limit is 2% per rail at 1.25 times peak power, which is 1.6%
-(19.2 mV) at the peak workload's power. Current density in every power wire
-and via must stay under 70% of the technology LEF's DC limit at 1.25 times the
-currents, for example 10.5 mA/um on TopMetal1 and 0.28 mA per Via4 cut. The
-LEF gives one set of limits, which is taken as the set for 125 C.
+(19.2 mV) at the peak workload's power. Over the last B pulse the drop is
+0.564% (6.76 mV) on VDD and 0.561% on VSS, so 0.70% at 1.25 times.
 
-During BIST the datapath is stopped, but each macro under test is accessed in
-each cycle and draws 3.5 to 4.2 mW, about six times its B-pulse share. The
-electromigration check of the macro supply connections therefore also uses
-the currents of a BIST run. At 4.2 mW x 1.25 / 1.2 V = 4.4 mA per net, a macro
-needs at least 16 Via4 cuts on each net.
+Current density in every power wire and via must stay under 70% of the DC
+limit at 1.25 times the currents. The technology LEF's DCCURRENTDENSITY is
+the table of the SG13G2 Process Specification, section 2.15 (Maximum Current
+Densities), for example 15 mA/um on TopMetal1 and 0.4 mA per Via4 cut. That
+table holds for 11 years at 105 C, and the specification gives no rule to
+restate it at 125 C, so the check is made against the 105 C figures. At
+57.1 mA per rail the worst place is the Metal1 rail of VSS beside the east
+core edge, at 50.1% of the limit (0.50 mA/um on a 0.44 um rail). The target
+at 125 C therefore holds as long as the limit at 125 C is at least 72% of the
+105 C figure.
+
+The current reaches the core through six pads per rail. The west pair
+carries the most, 17.4 mA on VDD and 19.5 mA on VSS over the last B pulse,
+21.8 mA and 24.4 mA at 1.25 times, while the three north pairs carry under
+2 mA each. The kit's I/O library gives no current rating for
+``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``.
+
+During BIST the datapath is stopped, so the chip draws less than in a B
+pulse, 47.8 mW over the first BIST interval of the bist run. The macros take
+10.3 mW of it, 1.29 mW each with the kit's typical SRAM Liberty model, so
+that figure is an estimate. The electromigration check of the macro supply
+connections also uses the currents of this interval, whose worst place is the
+same Metal1 rail at 42.8% of the limit. At 1.29 mW x 1.25 / 1.2 V = 1.34 mA
+per net, a macro needs at least 5 Via4 cuts on each net.
 
 Sizes and margins
 -----------------
@@ -601,26 +643,29 @@ Cell area
 
 Core and die
    One macro is 416.64 x 191.34 um = 79,720 um\ :sup:`2`, and the eight take
-   0.638 mm\ :sup:`2`. At 52% the core is (0.638 + 0.758) / 0.52 =
-   2.684 mm\ :sup:`2`, whose square root is 1.638 mm. The pad ring is
+   0.638 mm\ :sup:`2`. At RTL freeze the routed chip (run record route-01)
+   held 836,945 um\ :sup:`2` of standard cells, clock tree and repair
+   included. At 52% the core is (0.638 + 0.837) / 0.52 = 2.834
+   mm\ :sup:`2`, whose square root is 1.6835 mm. The pad ring is
    180 + 70 + 70 = 320 um deep (pad, bond pad, seal ring and gap) and the
    core ring 5 + 10 + 5 + 10 + 5 = 35 um, so the die is
-   1.638 + 2 x (0.320 + 0.035) = 2.348 mm, rounded up to 2.35 mm square.
-   The core is then 1.640 mm square and the placed utilization 52.0%.
+   1.6835 + 2 x (0.320 + 0.035) = 2.3935 mm square, 5.729 mm\ :sup:`2`.
+   This outline is frozen. The core edges snap inward to the 0.48 um site
+   and 3.78 um row grid, which leaves a core of 1,682.88 x 1,682.10 um.
 
 I/O rows
-   The row between two corner cells is 2.35 - 2 x 0.32 = 1.71 mm. The east
-   and south edges carry 20 pads of 80 um, 1.60 mm, or 1.621 mm with a 1 um
-   filler in each of the 21 gaps. A die below 2.261 mm, a core below
+   The row between two corner cells is 2.3935 - 2 x 0.32 = 1.7535 mm. The
+   east and south edges carry 20 pads of 80 um, 1.60 mm, or 1.621 mm with a
+   1 um filler in each of the 21 gaps. A die below 2.261 mm, a core below
    1.551 mm, would be set by the pads, and such a core holds 1.251
    mm\ :sup:`2` at 52%. The outline is therefore set by the pads below about
    0.61 mm\ :sup:`2` of placed cells and by utilization above it. With
-   0.758 mm\ :sup:`2` placed, utilization sets it.
+   0.837 mm\ :sup:`2` placed, utilization sets it.
 
 Macro groups
    A group is 2 x 416.64 + 30 = 863 um wide and 2 x 191.34 + 110 = 493 um
-   tall. The middle band is 1,640 - 2 x 493 = 654 um tall, and
-   1,640 - 30 - 863 - 30 = 717 um remain west of the groups. A channel has
+   tall. The middle band is 1,682 - 2 x 493 = 696 um tall, and
+   1,683 - 30 - 863 - 30 = 760 um remain west of the groups. A channel has
    90 um between its halos, 90 x 863 = 77,700 um\ :sup:`2`, which its bank
    logic fills to 30%.
 

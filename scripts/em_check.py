@@ -15,6 +15,12 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 BUCKET = 20.0
 TOLERANCE = 0.002
 
+# The LEF's DCCURRENTDENSITY equals the table in section 2.15 of the SG13G2
+# Process Specification, which holds for 11 years at 105 C (note A.v). The
+# specification gives no rule to restate it at 125 C, so the 105 C figure is
+# the limit here and every report line says so.
+LIMIT_TEMPERATURE = "105 C"
+
 
 class CannotRun(Exception):
     pass
@@ -110,7 +116,8 @@ def read_shapes(path):
 
 
 def check_net(net, currents, wires, vias, limits, cut_between):
-    """Worst density per layer, as {(kind, layer): (ratio, density, limit, where)}, and the count over the limit."""
+    """Worst density per layer as {(kind, layer): (share of the DC limit, density, limit, where)}, and the count at
+    or over LIMIT_SHARE."""
     worst = {}
     over = 0
     via_current = collections.defaultdict(float)
@@ -118,9 +125,9 @@ def check_net(net, currents, wires, vias, limits, cut_between):
 
     def keep(kind, layer, density, where):
         nonlocal over
-        limit = LIMIT_SHARE * limits[layer]
+        limit = limits[layer]
         ratio = density / limit
-        over += ratio > 1.0
+        over += ratio >= LIMIT_SHARE
         if ratio > worst.get((kind, layer), (-1.0,))[0]:
             worst[kind, layer] = (ratio, density, limit, where)
 
@@ -172,7 +179,7 @@ def check_net(net, currents, wires, vias, limits, cut_between):
         raise CannotRun(f"{len(unmatched)} of {count} segments of {net} lie on no supply shape of the database, "
                         f"first {unmatched[0]}")
     for (cut, box, cuts), milliamperes in via_current.items():
-        keep("via", cut, milliamperes / cuts, f"({(box[0] + box[2]) / 2:g}, {(box[1] + box[3]) / 2:g}), {cuts} cuts")
+        keep("via", cut, milliamperes / cuts, f"({(box[0] + box[2]) / 2:g}, {(box[1] + box[3]) / 2:g}), {cuts} cut{'s' * (cuts != 1)}")
     return worst, over, count
 
 
@@ -183,12 +190,15 @@ def main():
     parser.add_argument("--shapes", required=True, help="supply shapes written by supply_shapes.tcl")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"], help="core supply nets, each of which must have currents")
+    parser.add_argument("--table", help="TSV of the worst wire and via per workload, net and layer")
     args = parser.parse_args()
 
     failures = 0
+    rows = []
     try:
         limits, cut_between = read_limits(args.lef)
-        say(f"limits from {args.lef}, {LIMIT_SHARE:.0%} of DCCURRENTDENSITY at {LOAD_SCALE} times the current")
+        say(f"DC limits from {args.lef}, DCCURRENTDENSITY at {LIMIT_TEMPERATURE}; no rule restates them at 125 C")
+        say(f"currents scaled by {LOAD_SCALE}, pass below {LIMIT_SHARE:.0%} of the DC limit")
         wires, vias = read_shapes(args.shapes)
         nets = args.nets
         if missing := [net for net in nets if not any(net == known for known, _ in wires)]:
@@ -204,23 +214,38 @@ def main():
             for net in nets:
                 say(f"{name} {net}: reading {files[net]}")
                 worst, over, count = check_net(net, files[net], wires, vias, limits, cut_between)
-                for (kind, layer), (ratio, density, limit, where) in sorted(worst.items(), key=lambda item: item[1][0], reverse=True):
+
+                # Print wires, then vias, each from the bottom layer up
+                order = {layer: index for index, layer in enumerate(limits)}
+                for (kind, layer), (ratio, density, limit, where) in sorted(
+                        worst.items(), key=lambda item: (item[0][0] != "wire", order[item[0][1]])):
                     unit = "mA/um" if kind == "wire" else "mA/cut"
-                    verdict = "FAIL" if ratio > 1.0 else "ok  "
-                    say(f"{name} {net} {verdict} worst {kind} on {layer}: {density:.4g} {unit}, "
-                        f"{100 * ratio:.0f}% of the {limit:.4g} {unit} limit, at {where}")
+                    verdict = "FAIL" if ratio >= LIMIT_SHARE else "ok  "
+                    say(f"{name} {net} {kind} {layer} {verdict} {100 * ratio:.1f}% of the DC limit, "
+                        f"{density:.4g} of {limit:.4g} {unit}, at {where}")
+                    rows.append([name, net, kind, layer, f"{density:.6g}", f"{limit:.6g}", unit,
+                                 f"{100 * ratio:.2f}", where])
                 if over:
                     failures += 1
-                    say(f"{name} {net} FAIL {over} of {count} segments and vias over the limit")
+                    say(f"{name} {net} FAIL {over} of {count} segments and vias at {LIMIT_SHARE:.0%} of the DC limit or above")
                 else:
-                    say(f"{name} {net} ok   {count} segments within the limit")
+                    say(f"{name} {net} ok   {count} segments and vias below {LIMIT_SHARE:.0%} of the DC limit")
     except (CannotRun, OSError) as error:
         say(f"FAIL {error}")
         return 1
+
+    # Write the table for the power report
+    if args.table:
+        with open(args.table, "w", newline="") as stream:
+            table = csv.writer(stream, delimiter="\t", lineterminator="\n")
+            table.writerow(["workload", "net", "kind", "layer", "density", "limit", "unit", "percent", "where"])
+            table.writerows(rows)
+        say(f"wrote {args.table}")
+
     if failures:
-        say(f"{failures} nets over the limit")
+        say(f"{failures} nets at or over {LIMIT_SHARE:.0%} of the DC limit")
         return 1
-    say("all supply wires and vias within the limit")
+    say(f"all supply wires and vias below {LIMIT_SHARE:.0%} of the DC limit ({LIMIT_TEMPERATURE}) at {LOAD_SCALE} times the current")
     return 0
 
 

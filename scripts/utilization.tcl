@@ -3,9 +3,17 @@
 source $::env(FLOW_DIR)/common.tcl
 
 set odb $::env(UTILIZATION_ODB)
-set target 0.52
-lassign {0.47 0.57} low high
-set inset [expr {$pad_length + $bondpad_size + $sealring_offset + $core_ring_space}]
+
+# Outline frozen at RTL freeze
+# Cells of 836,945 um2 and macros of 637,759 um2 at 52% give a core of
+# 1,683.5 um and a die of 2,393.5 um. The floorplan rounds the core edges
+# onto the site and row grids, so the core can come out up to two sites
+# narrower and a track plus a row shorter, never larger.
+set frozen_die 2393.5
+set frozen_core 1683.5
+set track_pitch 0.42
+set width_slack [expr {2 * $site_width}]
+set height_slack [expr {$track_pitch + $row_height}]
 
 if {![file exists $odb]} {
   puts "utilization: FAIL no database $odb"
@@ -15,8 +23,41 @@ puts "utilization: reading $odb"
 read_db $odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
 
-# Sum cell and macro area
+proc judge {good text} {
+  if {$good} {
+    puts "utilization: ok   $text"
+  } else {
+    puts "utilization: FAIL $text"
+    incr ::failures
+  }
+}
+
+# Check the die
+set die [$block getDieArea]
+set die_x [expr {[$die dx] / $dbu}]
+set die_y [expr {[$die dy] / $dbu}]
+judge [expr {abs($die_x - $frozen_die) < 0.001 && abs($die_y - $frozen_die) < 0.001}] \
+  [format "die %.3f x %.3f um, frozen %.1f um square" $die_x $die_y $frozen_die]
+
+# Check the core and its place in the die
+set core [$block getCoreArea]
+set core_x [expr {[$core dx] / $dbu}]
+set core_y [expr {[$core dy] / $dbu}]
+judge [expr {$core_x <= $frozen_core + 0.001 && $core_x >= $frozen_core - $width_slack - 0.001}] \
+  [format "core width %.3f um, frozen %.1f um less at most %.2f um of site rounding" $core_x $frozen_core $width_slack]
+judge [expr {$core_y <= $frozen_core + 0.001 && $core_y >= $frozen_core - $height_slack - 0.001}] \
+  [format "core height %.3f um, frozen %.1f um less at most %.2f um of track and row rounding" $core_y $frozen_core $height_slack]
+set inset [expr {($frozen_die - $frozen_core) / 2}]
+set west [expr {([$core xMin] - [$die xMin]) / $dbu}]
+set south [expr {([$core yMin] - [$die yMin]) / $dbu}]
+judge [expr {$west >= $inset - 0.001 && $west < $inset + $site_width}] \
+  [format "core %.3f um in from the west die edge, frozen %.1f um plus under one site" $west $inset]
+judge [expr {$south >= $inset - 0.001 && $south < $inset + $track_pitch}] \
+  [format "core %.3f um in from the south die edge, frozen %.1f um plus under one track" $south $inset]
+
+# Report the final utilization
 set cell_area [std_cell_area]
 set macro_area 0.0
 set macros 0
@@ -27,25 +68,12 @@ foreach inst [$block getInsts] {
     incr macros
   }
 }
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "utilization: cells %.0f um2, %d macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macros $macro_area [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_x * $core_y)}]
+puts [format "utilization: final core utilization %.1f%%, cells %.0f um2 and %d macros %.0f um2 in a %.2f x %.2f um core" \
+  [expr {100 * $utilization}] $cell_area $macros $macro_area $core_x $core_y]
 
-# Derive the square outline at the target
-set core_side [expr {sqrt(($cell_area + $macro_area) / $target)}]
-set die_side [expr {$core_side + 2 * $inset}]
-puts [format "utilization: at %.0f%% the core is %.1f um square and the die %.1f um, with %.1f um from die to core" \
-  [expr {100 * $target}] $core_side $die_side $inset]
-puts [format "utilization: the die is %.1f x %.1f um, and the core sits %.1f um in from its west and %.1f um from its south edge" \
-  [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] [expr {([$core xMin] - [$die xMin]) / $dbu}] [expr {([$core yMin] - [$die yMin]) / $dbu}]]
-
-# Judge the band
-set text [format "core utilization %.1f%%, band %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
-if {$utilization < $low || $utilization > $high} {
-  puts "utilization: FAIL $text"
+if {$failures} {
+  puts "utilization: $failures outline checks failed"
   exit 1
 }
-puts "utilization: ok   $text"
+puts "utilization: the die and core hold the frozen outline"

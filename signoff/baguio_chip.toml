@@ -1,3 +1,4 @@
+# Chip settings shared by the sign-off run and the power runs of other windows
 include = "signoff/baguio.limits.toml"
 design = "design.json"
 
