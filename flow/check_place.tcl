@@ -3,6 +3,9 @@
 source $::env(FLOW_DIR)/common.tcl
 
 set odb $::env(BUILD_DIR)/4_global_place.odb
+if {[info exists ::env(CHECK_ODB)]} {
+  set odb $::env(CHECK_ODB)
+}
 puts "check_place: $odb"
 read_libraries
 read_db $odb
@@ -114,6 +117,135 @@ foreach inst [$block getInsts] {
 }
 if {$open_pins > 0} {
   fail "$open_pins supply pins are not on a supply net"
+}
+
+# Check the pinout
+# Pin edges and supply pads are inherited from the previous board. A pad's
+# edge is the die edge nearest to its centre.
+set pin_edges {
+  core_clk north
+  core_rst_n north
+  adc_clk west
+  adc_data* west
+  dsp_clk east
+  dsp_valid east
+  dsp_data* east
+  ring_clk south
+  ring_sdi south
+  ring_sdo south
+  ring_load south
+  ring_rst_n south
+  trig south
+  test_mode south
+  scan_en south
+  scan_in* south
+  scan_out* south
+}
+set supply_edges {
+  sg13g2_IOPadVdd   {north 3 west 1 east 1 south 1}
+  sg13g2_IOPadVss   {north 3 west 1 east 1 south 1}
+  sg13g2_IOPadIOVdd {north 2 west 1 east 0 south 1}
+  sg13g2_IOPadIOVss {north 2 west 1 east 0 south 1}
+}
+set pad_count 71
+set signal_count 51
+
+# Find the die edge nearest to a pad
+proc pad_edge {inst} {
+  set box [$inst getBBox]
+  set die [$::block getDieArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge ""
+  foreach {name distance} [list north [expr {[$die yMax] - $y}] east [expr {[$die xMax] - $x}] \
+                               south [expr {$y - [$die yMin]}] west [expr {$x - [$die xMin]}]] {
+    if {$edge eq "" || $distance < $nearest} {
+      set edge $name
+      set nearest $distance
+    }
+  }
+  return $edge
+}
+
+set pinout_failures [llength $failures]
+set pads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER PAD}} {
+    lappend pads $inst
+  }
+}
+if {[llength $pads] != $pad_count} {
+  fail "[llength $pads] pads, the specification has $pad_count"
+}
+
+# Find each signal port's pad by its net
+set signals 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signals
+  set port [$bterm getName]
+  set planned ""
+  foreach {pattern edge} $pin_edges {
+    if {[string match $pattern $port]} {
+      set planned $edge
+      break
+    }
+  }
+  if {$planned eq ""} {
+    fail "port $port has no edge in the specification"
+    continue
+  }
+  set found {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[lsearch -exact $pads [$iterm getInst]] >= 0} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "port $port reaches [llength $found] pads, expected one"
+    continue
+  }
+  set pad [lindex $found 0]
+  set pad_of($port) $pad
+  set edge [pad_edge $pad]
+  if {$edge ne $planned} {
+    fail "port $port is on the $edge edge, the specification puts it on the $planned edge ([$pad getName])"
+  }
+}
+if {$signals != $signal_count} {
+  fail "$signals signal ports, the specification has $signal_count"
+}
+
+# Check that core_clk is the first pad from the north-west corner
+set north {}
+foreach pad $pads {
+  if {[pad_edge $pad] eq "north"} {
+    lappend north [list $pad [[$pad getBBox] xMin]]
+  }
+}
+set first [lindex [lsort -integer -index 1 $north] 0 0]
+if {![info exists pad_of(core_clk)] || $first ne $pad_of(core_clk)} {
+  fail "the first pad from the north-west corner is [expr {$first eq "" ? "missing" : [$first getName]}], not core_clk"
+}
+
+# Count the supply pads on each edge
+foreach {master planned} $supply_edges {
+  set counts {north 0 west 0 east 0 south 0}
+  foreach pad $pads {
+    if {[[$pad getMaster] getName] eq $master} {
+      dict incr counts [pad_edge $pad]
+    }
+  }
+  foreach edge {north west east south} {
+    if {[dict get $counts $edge] != [dict get $planned $edge]} {
+      fail "[dict get $counts $edge] $master on the $edge edge, the specification has [dict get $planned $edge]"
+    }
+  }
+}
+if {[llength $failures] == $pinout_failures} {
+  puts "check_place: ok   pinout of [llength $pads] pads, $signals signal ports on their edges, core_clk first on the north edge, supply pads per edge"
 }
 
 # Check the grid on a legalized copy

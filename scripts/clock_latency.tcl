@@ -44,6 +44,7 @@ if {![file exists $odb]} {
 }
 puts "clock_latency: $corner reading $odb"
 read_db $odb
+set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
@@ -80,9 +81,45 @@ if {$parasitics eq "placement"} {
   set basis "extracted parasitics"
 }
 
-# Collect the register clock pins of the core clock
+# Find the registers behind the clock gates
+# Walk each gate's output net through the buffers and inverters of the tree.
+# The database escapes the brackets of bus bits, which the timer does not.
+set block [ord::get_db_block]
+set gated {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set front [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set sink [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$sink getMaster] getName]]} {
+          set output [[$sink findITerm [expr {[string match *inv* [[$sink getMaster] getName]] ? "Y" : "X"}]] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } else {
+          dict set gated [string map {\\ {}} [$sink getName]]/[[$iterm getMTerm] getName] 1
+        }
+      }
+    }
+    set front $next
+  }
+}
+puts "clock_latency: $corner $gates clock gates with [dict size $gated] pins behind them"
+
+# Collect the clock pins of the core clock
 # Clock muxes hand some registers over to adc_clk or ring_clk in this mode,
-# so only pins that the core clock alone reaches are kept.
+# so only pins that the core clock alone reaches are kept. A_BIST_CLK shares
+# the net of A_CLK, so each macro counts once.
 set clock [get_clocks $clock_name]
 if {[llength $clock] != 1} {
   give_up "the constraints define no clock $clock_name"
@@ -92,66 +129,104 @@ set falling {}
 foreach pin [all_registers -clock $clock_name -fall_clock $clock_name -clock_pins] {
   dict set falling [get_full_name $pin] 1
 }
-set candidates [all_registers -clock_pins]
-foreach macro [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
-  lappend candidates {*}[get_pins -quiet -of_objects $macro -filter "is_register_clock"]
+set candidates {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+    lappend candidates $pin
+  }
 }
-set sinks {}
+set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+foreach macro $macros {
+  lappend candidates [get_pins -of_objects $macro -filter "name == A_CLK"]
+}
+set kinds {ungated gated macro}
+foreach kind $kinds {
+  set sinks($kind) {}
+}
 foreach pin $candidates {
-  if {[get_name [get_property $pin clocks]] eq $clock_name} {
-    lappend sinks $pin
-  }
-}
-if {[llength $sinks] == 0} {
-  give_up "no register is clocked by $clock_name"
-}
-puts "clock_latency: $corner [llength $sinks] register clock pins on $clock_name, $basis"
-
-# Measure each sink at its active edge
-set late_max -1.0
-set late_min 1e9
-set early_min 1e9
-set early_max -1.0
-set missing 0
-foreach pin $sinks {
-  set name [get_full_name $pin]
-  if {[dict exists $falling $name]} {
-    set late [get_property $pin arrival_max_fall]
-    set early [get_property $pin arrival_min_fall]
-    set offset $fall_time
-  } else {
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    set offset 0.0
-  }
-  if {![string is double -strict $late] || ![string is double -strict $early]} {
-    incr missing
+  if {[get_name [get_property $pin clocks]] ne $clock_name} {
     continue
   }
-  set late [expr {$late - $offset}]
-  set early [expr {$early - $offset}]
-  if {$late > $late_max} {
-    set late_max $late
-    set latest $name
+  set name [get_full_name $pin]
+  if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+    lappend sinks(macro) $pin
+  } elseif {[dict exists $gated $name]} {
+    lappend sinks(gated) $pin
+  } else {
+    lappend sinks(ungated) $pin
   }
-  if {$late < $late_min} {
-    set late_min $late
+}
+puts [format "clock_latency: %s clock pins on %s: %d ungated, %d gated, %d SRAM, %s" $corner $clock_name \
+  [llength $sinks(ungated)] [llength $sinks(gated)] [llength $sinks(macro)] $basis]
+if {[llength $sinks(gated)] == 0 && $gates > 0} {
+  fail "no register behind the $gates clock gates is clocked by $clock_name"
+}
+if {[llength $sinks(macro)] != [llength $macros]} {
+  fail "[llength $sinks(macro)] of [llength $macros] SRAM clock pins are clocked by $clock_name"
+}
+if {[llength $sinks(ungated)] == 0} {
+  give_up "no register is clocked by $clock_name"
+}
+
+# Measure each sink at its active edge
+# Arrivals count from the core_clk port, so the pad is included. The active
+# edge arrives first at a rising-edge sink. At a falling-edge sink it is the
+# later transition, measured from the falling edge, since every latency is
+# under half a period.
+proc edge_arrival {pin side} {
+  set rise [get_property $pin arrival_${side}_rise]
+  set fall [get_property $pin arrival_${side}_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    return ""
   }
-  if {$early < $early_min} {
-    set early_min $early
-    set earliest $name
+  if {[dict exists $::falling [get_full_name $pin]]} {
+    return [expr {max($rise, $fall) - $::fall_time}]
   }
-  if {$early > $early_max} {
-    set early_max $early
+  return [expr {min($rise, $fall)}]
+}
+
+set missing 0
+set late_max -1.0
+set late_min 1e9
+set early_max -1.0
+set early_min 1e9
+foreach kind $kinds {
+  set kind_late_max -1.0
+  set kind_late_min 1e9
+  foreach pin $sinks($kind) {
+    set name [get_full_name $pin]
+    set late [edge_arrival $pin max]
+    set early [edge_arrival $pin min]
+    if {$late eq "" || $early eq ""} {
+      incr missing
+      continue
+    }
+    if {$late > $late_max} {
+      set late_max $late
+      set latest $name
+    }
+    if {$late < $late_min} {
+      set late_min $late
+      set first $name
+    }
+    set early_min [expr {min($early_min, $early)}]
+    set early_max [expr {max($early_max, $early)}]
+    set kind_late_max [expr {max($kind_late_max, $late)}]
+    set kind_late_min [expr {min($kind_late_min, $late)}]
+  }
+  if {[llength $sinks($kind)] > 0} {
+    puts [format "clock_latency: %s %-7s %4d pins, late arrivals %.3f to %.3f ns" $corner $kind \
+      [llength $sinks($kind)] $kind_late_min $kind_late_max]
   }
 }
 if {$missing > 0} {
-  fail "$missing register clock pins have no arrival of $clock_name"
+  fail "$missing clock pins have no arrival of $clock_name"
 }
 
 # Judge insertion delay and skew
 # Skew is the spread of arrivals under one derate, the late or the early one,
-# whichever is wider. The 5% derates apart would count OCV as skew.
+# whichever is wider. Taking a late arrival less an early one would count the
+# 5% derates as skew, which the timing checks already carry.
 set text [format "insertion delay %.3f ns at %s, limit %.1f ns" $late_max $latest $latency_limit]
 if {$late_max > $latency_limit} {
   fail $text
@@ -159,7 +234,8 @@ if {$late_max > $latency_limit} {
   pass $text
 }
 set skew [expr {max($late_max - $late_min, $early_max - $early_min)}]
-set text [format "skew %.3f ns, earliest %.3f ns at %s, limit %.1f ns" $skew $early_min $earliest $skew_limit]
+set text [format "skew %.3f ns, late arrivals %.3f to %.3f ns, early %.3f to %.3f ns, first at %s, limit %.1f ns" \
+  $skew $late_min $late_max $early_min $early_max $first $skew_limit]
 if {$skew > $skew_limit} {
   fail $text
 } else {

@@ -1,0 +1,357 @@
+Baguio-PC integration notes
+===========================
+
+Baguio-PC is a Golay pulse-pair compressor with Doppler phase correction for a
+solid-state marine radar. It sits between the receiver ADC and the display
+processor, on a board inherited from the previous part, and keeps that part's
+pinout. It takes 14-bit I/Q samples at 40 MS/s, a trigger from the
+transmitter and a serial register ring from the host, and it sends one 16-bit
+word per range bin to the display processor beside a forwarded clock. The
+chip is one flat level on IHP SG13G2 with 71 pads and eight SRAM macros.
+
+The pins and their behaviour are defined in the Baguio-PC interface, and the
+design in the Baguio-PC specification. Rules taken from either are cited here
+by section. The pad positions and bond pad centres are listed in the
+Baguio-PC pinout, which is generated from the final layout.
+
+The chip is not signed off. The open items are listed under Limitations and
+open items below.
+
+Supplies
+--------
+
+The core runs from VDD and VSS at 1.2 V, and the pad drivers from IOVDD and
+IOVSS at 3.3 V. The core grid is fed only from its own six VDD and six VSS
+pads, three pairs on the north edge and one pair on each other edge. The four
+IOVDD and four IOVSS pads sit at the east ends of the north and south edges
+and on the west edge. Every signal pin is a 3.3 V pad.
+
+Sign-off times the chip at these corners, which are also the corners of the
+Liberty views.
+
+===============  ========  ==========  ===========
+Corner           Core      I/O         Temperature
+===============  ========  ==========  ===========
+slow             1.08 V    3.0 V       125 C
+typical          1.20 V    3.3 V       25 C
+fast             1.32 V    3.6 V       -40 C
+===============  ========  ==========  ===========
+
+Power-up and reset
+------------------
+
+Hold ``core_rst_n`` and ``ring_rst_n`` low while the supplies ramp, and start
+``core_clk``, ``adc_clk`` and ``ring_clk``. Both resets are active low and
+asserted asynchronously, and each is released through a synchronizer in every
+clock domain that it reaches.
+
+Each reset must stay low for at least 400 ns with the clocks running. That is
+four periods of a 10 MHz ``ring_clk``, because each synchronizer must be
+clocked twice while the reset is held (Baguio-PC specification, section
+Resets). If you run ``ring_clk`` slower, hold the resets for four of its
+periods. The resets may be released in either order.
+
+After the release the chip accepts traffic as follows.
+
+===============================  ==============================================
+Event                            Accepted from
+===============================  ==============================================
+Ring transfer                    the third rising edge of ``ring_clk`` after
+                                 ``ring_rst_n`` rises
+Ring write                       at most three ``ring_clk`` periods after
+                                 ``core_rst_n`` rises (writes before that are
+                                 refused)
+Trigger                          eight ``adc_clk`` periods (200 ns) after
+                                 ``core_rst_n`` rises
+===============================  ==============================================
+
+While the core is in reset, ``dsp_clk``, ``dsp_data`` and ``dsp_valid`` are
+low and the ADC port drops every sample. The ring keeps its holding register
+through a core reset, and the core keeps its configuration through a ring
+reset. What each reset clears is listed in the Baguio-PC interface, section
+Resets.
+
+The ring's holding register has no reset, so the configuration fields read
+back undefined values until the first write after power-up. The core itself
+starts from the defaults after every core reset. A typical start is:
+
+#. Hold both resets low for at least 400 ns with all clocks running, then
+   release them.
+#. Wait three ``ring_clk`` periods, then write the configuration through the
+   ring with ``write`` set to 1.
+#. Read the status word until ``loaded`` is 1.
+#. Optionally run the memory BIST and check its result.
+#. Send a write with ``restart`` set before the transmitter's first A pulse.
+   The next trigger then starts pair 0 of a bearing.
+
+Clocks
+------
+
+The three input clocks are mutually asynchronous. Every clock is timed with
+250 ps of setup uncertainty and 50 ps of hold uncertainty, and the jitter of
+the board's clocks must stay within them.
+
+============  =========  ===========  ==============================================
+Clock         Direction  Frequency    Notes
+============  =========  ===========  ==============================================
+``core_clk``  in         120 MHz      8.333 ns. Carries the 25 MHz shift clock in
+                                      scan test.
+``adc_clk``   in         40 MHz       25 ns. Both edges capture data, so the chip
+                                      is timed with a 50% duty cycle.
+``ring_clk``  in         10 MHz max   May stop between ring accesses.
+``dsp_clk``   out        60 MHz       ``core_clk`` divided by two, low during a
+                                      core reset.
+============  =========  ===========  ==============================================
+
+A sweep processes one range bin every three core cycles, so ``core_clk`` must
+stay at three times the ADC sample rate. The ADC FIFO and its prefill absorb a
+mismatch of 1,000 ppm either way between ``adc_clk`` and a third of
+``core_clk`` over the longest sweep (Baguio-PC specification, section Sizes
+and margins). A larger mismatch overflows or empties the FIFO and sets
+``fifo_error``.
+
+Pin timing
+----------
+
+Each budget is given at the chip's pins, so it must include the board's skew.
+These are the budgets of the Baguio-PC specification, section Timing budgets,
+as the sign-off constraints apply them.
+
+======================================  ====================================================
+Pins                                    Budget
+======================================  ====================================================
+``adc_data`` against ``adc_clk``        changes from 1.0 ns and is stable by 5.0 ns after each
+                                        edge, I after the rising and Q after the falling edge
+``dsp_data``, ``dsp_valid`` against     the display processor may need up to 7.5 ns of setup
+``dsp_clk``                             and no hold time
+``ring_sdi``, ``ring_load`` against     changes from 0 ns and is stable by 40 ns after the
+``ring_clk``                            rising edge
+``ring_sdo`` against ``ring_clk``       valid at least 40 ns before the next rising edge
+``trig``, ``core_rst_n``,               asynchronous
+``ring_rst_n``
+``scan_in``, ``scan_out`` in shift      10 ns input and output delay against ``core_clk``
+======================================  ====================================================
+
+ADC
+~~~
+
+Each half of a sample is captured on the opposite edge of ``adc_clk``, 12.5 ns
+after the edge that launched it. Samples are 14-bit two's complement.
+
+``trig`` must stay high for at least two ``adc_clk`` periods and low for at
+least two periods before its next rising edge. Sample 0 of a pulse is the pair
+whose I is launched at the first rising edge of ``adc_clk`` that samples
+``trig`` high. A rising edge of ``trig`` inside the setup window of an
+``adc_clk`` edge can make sample 0 one pair later, so change ``trig`` in the
+middle of an ``adc_clk`` period to avoid this (Baguio-PC interface, section
+Trigger).
+
+Display port
+~~~~~~~~~~~~
+
+``dsp_data`` and ``dsp_valid`` change only at rising edges of ``dsp_clk`` and
+hold each word for one full ``dsp_clk`` period. The display processor
+captures each word on the next rising edge. During a bearing ``dsp_valid`` is
+high in two of every three periods and never low for more than one period in
+a row. Between two bearings it stays low for at least eight periods, and the
+next valid word is bin 0. A bearing that is cut short by an abort, a restart,
+a BIST start or a core reset ends with fewer than N words. Your display
+processor should discard such a bearing (Baguio-PC interface, section Display
+port).
+
+The outputs drive a 10 pF board load. This is above the Liberty limit of the
+kit's output pads but inside their characterized tables.
+
+Register ring
+-------------
+
+The ring is a shift register of 240 bits (112 + 2 x ``TAPS``, with ``TAPS``
+= 64) clocked by ``ring_clk``. Several chips can share one host by chaining
+``ring_sdo`` to the next ``ring_sdi``. The frame layout, field defaults and
+status word are defined in the Baguio-PC interface, section Register ring.
+
+To write a configuration:
+
+#. Shift the new frame in on ``ring_sdi`` with ``ring_load`` low, bit 0
+   first, one bit per rising edge of ``ring_clk``. Set ``write`` (bit 0) to 1,
+   and any command bits (``restart``, ``bist_start``) that you want.
+#. Hold ``ring_load`` high for exactly one ``ring_clk`` cycle. At that edge
+   the ring copies the configuration and commands into its holding register
+   and reloads the frame for reading.
+
+The core copies the new configuration within 1 us. It becomes active at the
+next bearing start, so every pulse of a bearing uses one configuration. A
+``restart`` or ``bist_start`` in the same write acts as soon as the core has
+the copy.
+
+To read, load a frame with ``write`` at 0 and shift the next 240 bits out of
+``ring_sdo`` while you shift the following frame in. ``ring_sdo`` shows bit 0
+right after the load. A change of the status word reaches the ring within
+1 us while ``ring_clk`` runs.
+
+Memory BIST
+-----------
+
+BIST runs a March C- test of all eight SRAMs in functional mode on
+``core_clk``. To start it, write a frame with ``write`` and ``bist_start`` set.
+The write also loads the configuration fields, so send the configuration that
+you want to keep with it. BIST starts at once when no sweep is running, or at
+the end of the running sweep, and abandons the bearing either way. It takes
+20,491 core cycles (171 us at 120 MHz) from the command to the result.
+
+While BIST runs, triggers are dropped and counted in ``dropped``. A core reset
+aborts it and returns ``bist_state`` to 0, and a second ``bist_start`` while it
+runs is ignored. BIST overwrites the range history and the integration
+memory, so the next bearing starts at the next trigger whose pulse flag is A.
+
+Read the result from the status word, whose fields sit in frame bits 176 to
+239 for 64 taps.
+
+===============  ==========  ====================================================
+Field            Status bit  Meaning
+===============  ==========  ====================================================
+``bist_state``   3:2         0 not run, 1 running, 2 passed, 3 failed
+``bist_fail``    11:4        one bit per failing macro, H0 to H3 in bits 4 to 7
+                             and I0 to I3 in bits 8 to 11 of the status word
+===============  ==========  ====================================================
+
+Poll the status until ``bist_state`` is 2 or 3. Allow 171 us for the test, plus
+up to 1 us each for the command to reach the core and for the status to reach
+the ring.
+
+Scan test
+---------
+
+The chip has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]``,
+shifted at up to 25 MHz on ``core_clk``. The SRAMs are not in the chains, but
+their read registers are. To shift:
+
+#. Set ``test_mode`` to 1 and keep it there for the whole test. This switches
+   the ADC and ring domains to ``core_clk``, bypasses the reset
+   synchronizers and opens every clock gate. ``adc_clk`` and ``ring_clk``
+   are then ignored.
+#. Run ``core_clk`` at 25 MHz (40 ns).
+#. Pulse ``core_rst_n`` and ``ring_rst_n`` low to clear the flops (the scan
+   flush holds them for two ``core_clk`` cycles), then keep both high while
+   you shift.
+#. Set ``scan_en`` to 1 and shift. Change ``scan_in`` after the falling edge
+   of ``core_clk``, and sample ``scan_out`` in the last 10 ns of each period.
+
+Chain 0 starts with the 14 falling-edge capture registers of the ADC, so a
+``scan_in`` change before the falling edge makes that chain shift one bit
+short. The scan flush (``make scan-sim``) drives ``scan_in`` 25 ns and samples
+``scan_out`` 35 ns after each rising edge, and every chain then shifts exactly
+its listed length. Outside test mode ``scan_out`` is held low.
+
+The chains of run route-01 hold 5,913 flops. The flow writes the full order,
+one flop per line from ``scan_in`` to ``scan_out``, to
+``reports/scan_chains.txt`` in its build folder.
+
+=====  ======  ===============================  =========================================
+Chain  Flops   First flop (at ``scan_in``)      Last flop (at ``scan_out``)
+=====  ======  ===============================  =========================================
+0      1,478   ``u_core.u_adc_capture.``        ``u_core.u_adc_fifo.rd_gray[2]``
+               ``i_capture[12]``
+1      1,478   ``u_core.u_adc_capture.``        ``u_core.u_ring_rst_core_sync.``
+               ``holdoff[1]``                   ``u_sync.later_stages``
+2      1,478   ``u_core.u_ring_cdc.``           ``u_core.u_sweep.aborted[8]``
+               ``status_copy[37]``
+3      1,479   ``u_core.u_integrator.u_ram2.``  ``u_core.u_integrator.u_ram3.``
+               ``read_data[18]``                ``read_data[31]``
+=====  ======  ===============================  =========================================
+
+Results of run route-01
+-----------------------
+
+The figures below come from the routed chip of run route-01 on a 2.35 mm die.
+Power is the sign-off figure at the typical corner in the window of the last
+B pulse of the workload run, a full four-pair bearing under full-scale sea
+clutter. The chip is being rebuilt on a 2.3935 mm die, and these figures will
+change with it.
+
+==========================================  ===============================
+Figure                                      Run route-01
+==========================================  ===============================
+Power, B-pulse window                       61.9 mW (estimate 40 mW)
+Power in clocks, flops, logic, macros,      19.5, 20.0, 7.7, 3.0 and
+pads                                        11.7 mW
+Power over the whole BIST run               45.7 mW
+Static drop at peak power                   0.518% (6.2 mV), 0.65% at
+                                            1.25 times (limit 2%)
+Worst current density at 1.25 times         67% of the DC limit (B pulse),
+                                            52% (BIST)
+Setup slack, slow corner, func and shift    +0.251 ns and +3.769 ns
+Hold slack, shift, every corner             +0.049 ns worst
+Hold slack, display outputs, func           -0.976 ns slow, -0.810 ns
+                                            typical, -0.684 ns fast
+Core clock insertion delay from the pad     2.68 ns slow, 1.23 ns fast
+Scan chain lengths                          1,478, 1,478, 1,478 and 1,479
+==========================================  ===============================
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/views``.
+
+==================================  ============================================
+File                                Contents
+==================================  ============================================
+``baguio.gds``                      layout with seal ring and fill
+``baguio.lef``                      abstract of the chip
+``baguio_CORNER.lib``               timing model of the chip in mode ``func``,
+                                    one per corner
+``baguio_CORNER.spef``              extracted parasitics, one per corner
+``baguio.v``, ``baguio_power.v``    final netlist without and with supply pins
+``baguio_func.sdc``,                constraints of the two modes, with
+``baguio_shift.sdc``                propagated clocks as sign-off reads them
+==================================  ============================================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. Each
+timing model is written in a session that loads only its own corner, because
+with several corners loaded the fast model takes the slow delays. The models
+are written without the board's driving cell on the inputs, which would add
+about 0.1 ns to every arc. The kit's extraction rules hold a single model, so
+the three SPEF files are extracted alike, as in sign-off.
+
+Limitations and open items
+--------------------------
+
+The whole sign-off of run route-01 ends open. These items stand open, with
+their figures from that run.
+
+- The display outputs miss hold at every corner, by up to 0.98 ns at the slow
+  corner. A new word then reaches the pins before the ``dsp_clk`` edge that
+  launches it, and a display processor with zero hold time captures it in
+  place of the previous word. The planned data delay of about
+  1 ns ahead of the display pads is not in the layout yet (Baguio-PC
+  specification, section Timing budgets).
+- ``test_mode`` drives 106 pins unbuffered, with 1.54 ns of slew against the
+  1.2 ns limit at the slow corner, and one SRAM data input has 0.667 ns
+  against 0.595 ns.
+- The falling-edge ADC capture registers are clocked 1.05 ns from the mean of
+  the ADC port registers, against the 0.75 ns allowed.
+- Three SRAM read registers see 215 ps of clock slew at the typical corner,
+  against 150 ps.
+- The GDS is filled on Metal1 to Metal5 only. Activ and GatPoly are under
+  their minimum density, and a few 800 um windows of Metal1 to Metal5 are
+  under 25%.
+- In run route-01 the signal ports sit on the bond pads' TopMetal2, above the
+  Metal5 limit of signal routing.
+- The chains contain no lockup latch, although the Baguio-PC specification,
+  section Modes, places one where a chain passes between branches of the
+  clock tree. Chains 0, 1 and 2 change clock root two, two and one times.
+  Hold in shift is met by hold buffers at every corner.
+- Only scan shift is timed and flushed. Capture with ``scan_en`` low in test
+  mode is not a timed mode, and no test patterns are delivered.
+- The BIST failure path (``bist_state`` 3) is not reached in simulation,
+  because no input at the pins can make the fault-free macro models return a
+  wrong word.
+- The current density of the BIST case averages the whole BIST run, which also
+  holds ordinary bearings, so it understates the macros' current during BIST.
+- No order between the core and I/O supplies was analysed.
+- The Liberty models give the ``dsp_clk`` output arcs against ``dsp_clk``
+  itself, because that clock is generated at its pin. Time the display port
+  from the SDC and SPEF instead.
+- The pinout of run route-01 is on a 2.35 mm die. The rebuilt chip on its
+  2.3935 mm die moves every bond pad, so take the coordinates from the
+  Baguio-PC pinout of the final run.
