@@ -90,7 +90,7 @@ $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_stitch.odb $(STAMPS)/detail_place.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/detail_place.log $(FLOW_DIR)/detail_place.tcl
 
 # Stages after the clock tree share their report procedures
-ROUTE_STAGES := cts scan_hold global_route detail_route eco final
+ROUTE_STAGES := cts scan_hold global_route detail_route eco_extract eco final
 $(ROUTE_STAGES:%=$(STAMPS)/%.sha): $(STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(FLOW_DIR)/$*.tcl $(COMMON) $(FLOW_DIR)/route_reports.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
@@ -107,7 +107,8 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_grt.odb $(STAMPS)/detail_route.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/detail_route.log $(FLOW_DIR)/detail_route.tcl
 
 # Repair what the routed wires show, and reroute only the changed nets
-$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_route.odb $(STAMPS)/eco.sha
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_route.odb $(STAMPS)/eco.sha $(STAMPS)/eco_extract.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/eco_extract.log $(FLOW_DIR)/eco_extract.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl
 
 # The final stage also writes final.def, final.v and final.spef
