@@ -107,9 +107,21 @@ $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/8_grt.odb $(STAMPS)/detail_route.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/detail_route.log $(FLOW_DIR)/detail_route.tcl
 
 # Repair what the routed wires show, and reroute only the changed nets
+# A new cell can leave an old pin without an access point along the old
+# wires (DRT-1231). The stage then runs again, up to three times, with the
+# nets around each such cell rerouted too.
 $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/9_route.odb $(STAMPS)/eco.sha $(STAMPS)/eco_extract.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/eco_extract.log $(FLOW_DIR)/eco_extract.tcl
-	$(OPENROAD) -log $(BUILD_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl
+	@rm -f $(BUILD_DIR)/reports/eco_access_cells.txt; \
+	for attempt in 1 2 3; do \
+	  echo "eco: attempt $$attempt"; \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/eco.log $(FLOW_DIR)/eco.tcl && exit 0; \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' $(BUILD_DIR)/logs/eco.log \
+	    >> $(BUILD_DIR)/reports/eco_access_cells.txt; \
+	  sort -u -o $(BUILD_DIR)/reports/eco_access_cells.txt $(BUILD_DIR)/reports/eco_access_cells.txt; \
+	  if ! grep -q . $(BUILD_DIR)/reports/eco_access_cells.txt; then exit 1; fi; \
+	  echo "eco: pins without access on $$(wc -l < $(BUILD_DIR)/reports/eco_access_cells.txt) cells, routing again"; \
+	done; exit 1
 
 # The final stage also writes final.def, final.v and final.spef
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_eco.odb $(STAMPS)/final.sha
