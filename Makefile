@@ -204,12 +204,12 @@ signoff: gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	echo "signoff: whole run into $(SIGNOFF_RUN)"; \
-	$(SIGNOFF) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/full.log 2>&1; \
+	$(SIGNOFF) --out $(SIGNOFF_RUN) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/full.log 2>&1; \
 	tail -n 40 $(SIGNOFF_LOGS)/full.log; \
 	tail -n 1 $(SIGNOFF_LOGS)/full.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
 	for window in bist idle; do \
 	  echo "signoff: $$window power run into build/signoff/$$window"; \
-	  signoff run signoff/$(DESIGN)_$$window.toml --only power,ir --out build/signoff/$$window \
+	  signoff run signoff/$(DESIGN)_$$window.toml --only power,ir --out build/signoff/$$window -j $(NUM_THREADS) \
 	    > $(SIGNOFF_LOGS)/$$window.log 2>&1 || failed="$$failed $$window-power"; \
 	  tail -n 8 $(SIGNOFF_LOGS)/$$window.log; \
 	done; \

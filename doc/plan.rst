@@ -579,8 +579,16 @@ pads, and each falling-edge one gets about 0.5 ns of data delay for hold.
 
 The display registers change only at core edges at which ``dsp_clk`` rises
 and hold each word for two core cycles, which is the reason for the
-multicycle. About 1 ns of data delay then meets hold, and setup keeps about
-7 ns. In 6 core cycles two bins arrive and ``dsp_clk`` rises three times, so
+multicycle. Clock and data then leave on the same core edge, and the 30 mA
+pads into 10 pF differ by more between rise and fall, with the 5% derates,
+than hold allows (-0.98 ns at the slow corner without a delay). Each data and
+valid output therefore passes five ``sg13g2_dlygate4sd3_1`` and then an
+``sg13g2_buf_4`` like the one that drives ``dsp_clk``, so that clock and data
+leave through the same structure and the data trails by the delay cells.
+The chain is sized at the slow corner, where five cells give about 2.7 ns,
+and still leaves hold margin at the fast one, where they give about 1.1 ns.
+On the routed chip hold at the display pins is +1.69, +0.84 and +0.42 ns at
+the slow, typical and fast corners, and setup +4.73, +6.33 and +7.19 ns. In 6 core cycles two bins arrive and ``dsp_clk`` rises three times, so
 ``dsp_valid`` is high in two of every three periods, 60 MHz x 2/3 = 40 MS/s.
 
 Ports are driven by ``sg13g2_buf_4`` and outputs load 10 pF, which is above
