@@ -12,7 +12,9 @@ interface, where you can look up the rules that the tests check.
 In the last column, workload, adc_fast, adc_slow, ring_loads, resets_core,
 resets_ring, bist, triggers, config, test_mode and restarts are testbench runs, and each of them
 also asserts that the display outputs change only at rising edges of
-``dsp_clk``.
+``dsp_clk``. Every testbench run was run on the RTL (sign-off bench) and on
+the final netlist of the released layout (sign-off gatesim) in the run
+release-1.0, which also made the layout checks named below.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +44,9 @@ also asserts that the display outputs change only at rising edges of
      - The display outputs change only at core edges at which ``dsp_clk``
        rises and hold each word for two core cycles. The output path has a
        multicycle of 2 for setup and 1 for hold, and about 1 ns of data delay.
-     - the display assertion in every run, sign-off setup and hold on the
-       display outputs at both corners (signoff run, timing)
+     - the display assertion in every run; sign-off output hold and setup at
+       the display pins at the slow, typical and fast corners, and
+       ``flow/corner_timing.tcl`` at each corner (release-1.0)
    * - R3
      - A configuration applied at any pulse start split pairs and bearings.
        New codes loaded during A1 applied at B1, a bin count raised during A1
@@ -74,7 +77,7 @@ also asserts that the display outputs change only at rising edges of
      - A BIST start acts at once when no sweep runs, or at the end of the
        sweep. Triggers during BIST are dropped and counted, each macro is idle
        for a cycle around ``A_BIST_EN`` changes, and a core reset aborts BIST.
-     - bist, BIST on the final netlist (signoff run, gatesim)
+     - bist, and BIST on the final netlist (sign-off gatesim, release-1.0)
    * - R6
      - A skipped transmitter pulse, a glitch on ``trig`` or a core reset
        between an A and a B pulse swapped A and B for the rest of operation,
@@ -91,8 +94,8 @@ also asserts that the display outputs change only at rising edges of
        23,000 um\ :sup:`2`.
      - serious
      - A 110 um channel, with a 10 um halo on the macros' pin side.
-     - flow/check_floorplan.tcl (channel width and keep-outs), sign-off setup
-       on the SRAM read paths (signoff run, timing)
+     - ``flow/check_floorplan.tcl`` (channel width and keep-outs) and
+       sign-off setup on the SRAM read paths (release-1.0)
    * - R8
      - The 10 pF board load exceeds the max_capacitance of all output pads
        (``sg13g2_IOPadOut16mA`` 2.10 pF at slow and 6.50 pF at fast,
@@ -102,8 +105,7 @@ also asserts that the display outputs change only at rising edges of
      - The 10 pF load stays. Outputs use a pad whose tables cover it, and each
        output pad's outside pin is listed under ``[[timing.macro_pin]]`` with
        that reason.
-     - sign-off electrical check in both modes at both corners (signoff run,
-       timing)
+     - sign-off electrical check in both modes at every corner (release-1.0)
    * - R9
      - Binary Golay pairs exist only at lengths 2\ :sup:`a` 10\ :sup:`b`
        26\ :sup:`c`. Setting ``TAPS`` to 66 to reach 33,000 cells would add
@@ -111,7 +113,7 @@ also asserts that the display outputs change only at rising edges of
      - serious
      - ``TAPS`` is 64 or 80, whichever gives a count nearer 33,000 cells, and
        the planned size is corrected to the measured count.
-     - first synthesis run record (runs/)
+     - synth-01 and the cell count of release-1.0
    * - R10
      - The ADC input pad falls in 0.73 to 0.77 ns but rises in 0.13 ns, and the
        capture clock also passes the test clock multiplexer, an inverter and
@@ -120,8 +122,8 @@ also asserts that the display outputs change only at rising edges of
      - serious
      - About 0.5 ns of data delay ahead of each falling-edge capture register,
        and capture registers beside their pads.
-     - sign-off hold on ``adc_data`` at both corners and the clock check of
-       the port registers (signoff run, timing)
+     - sign-off hold on ``adc_data`` at every corner and the port-register
+       check of ``adc_clk`` (release-1.0)
    * - R11
      - The plan understated the SRAM access. The Liberty gives 6.44 to 6.52 ns
        at slow, 6.84 ns with derate and 7.02 ns at the 64 fF limit of
@@ -129,29 +131,29 @@ also asserts that the display outputs change only at rising edges of
      - minor
      - The figures are corrected, and each read register sits at the
        macro pins.
-     - placed slack in the placement run record (runs/), sign-off setup on
-       all SRAM read paths (signoff run, timing)
+     - sign-off setup on all SRAM read paths (release-1.0)
    * - R12
      - A macro under BIST is accessed in each cycle and draws 3.5 to 4.2 mW,
        about six times its share in a B pulse.
      - minor
      - The datapath is stopped during BIST, and the electromigration check of
        the macro supply connections also uses the currents of a BIST run.
-     - em-check (scripts/em_check.py) on the B-pulse and BIST workloads
+     - em-check (``scripts/em_check.py``) on the B-pulse and BIST windows
+       (release-1.0)
    * - R13
      - The stage before the phase error had to finish both detector products
        from raw partial products, 6.2 to 6.7 ns against 7.4 ns before wire.
      - minor
      - The reduction is spread over edges 3 to 5 of the loop, using its spare
        cycle.
-     - tracker slack in the placement run record (runs/), sign-off setup
-       (signoff run, timing)
+     - sign-off setup on the tracker paths (release-1.0)
    * - R14
      - ``sg13g2_slgcp_1`` takes 0.44 ns at the slow corner, not the 0.3 ns in
        the clock budget.
      - minor
      - The insertion budget is 3.14 ns against the limit of 3.5 ns.
-     - clock-latency (scripts/clock_latency.tcl) at each corner
+     - clock-latency (``scripts/clock_latency.tcl``) at each corner
+       (release-1.0)
    * - R15
      - When the code length L drops, the first bins of the next sweep carry
        partial sums from taps that are now off.
