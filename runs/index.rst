@@ -1,10 +1,14 @@
 Baguio-PC runs
 ==============
 
-Each run that decided something has a record beside this file. Slacks are at
+Each run that decided something has a record beside this file. The records
+outline-01, display-hold-01, electrical-01, clocks-01, fill-01, power-01 and
+eco-01 each follow one class of the open items of route-01 through its
+cause, fix and figures. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
-Area is placed standard-cell area without fill. A dash means that the run did
-not reach or measure the figure.
+Area is placed standard-cell area without fill, and cells are the logic
+cells of synthesis. A dash means that the run did not reach or measure the
+figure. From route-02 on the figures are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +53,23 @@ not reach or measure the figure.
      - 25 (density)
      - 836,945
      - 41,976
+   * - route-02
+     - 74d16b2
+     - GDS on the 2.3935 mm die, whole sign-off
+     - +0.627
+     - 0.000
+     - +0.050
+     - 0
+     - 2 (M5.d, open trunk)
+     - 841,582
+     - 42,595
+   * - route-03
+     - b37de94
+     - GDS, whole sign-off
+     - +0.631
+     - 0.000
+     - -0.004
+     - 0
+     - 2 (M5.d, open trunk)
+     - 841,722
+     - 42,595
