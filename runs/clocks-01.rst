@@ -32,6 +32,28 @@ typ     1.119 to 1.123       0.799 to 0.809       0.814   0.309 (0.75)
 fast    0.727 to 0.730       0.526 to 0.535       0.537   0.193 (0.75)
 ======  ===================  ===================  ======  ===============
 
+Each register, as sign-off reports its arrival (``i`` is ``i_capture``,
+``q`` is ``q_capture``):
+
+===  ======  ======  ======  ======  ======  ======
+Bit  i slow  q slow  i typ   q typ   i fast  q fast
+===  ======  ======  ======  ======  ======  ======
+0    1.778   1.273   1.122   0.809   0.730   0.535
+1    1.778   1.273   1.122   0.809   0.730   0.535
+2    1.778   1.273   1.122   0.809   0.730   0.535
+3    1.778   1.273   1.122   0.809   0.730   0.535
+4    1.776   1.270   1.120   0.806   0.728   0.533
+5    1.775   1.265   1.119   0.802   0.727   0.529
+6    1.775   1.267   1.119   0.804   0.727   0.531
+7    1.775   1.266   1.119   0.805   0.727   0.532
+8    1.777   1.265   1.121   0.802   0.728   0.529
+9    1.778   1.262   1.122   0.799   0.729   0.526
+10   1.778   1.273   1.122   0.809   0.730   0.535
+11   1.779   1.269   1.123   0.806   0.730   0.533
+12   1.779   1.269   1.123   0.806   0.730   0.533
+13   1.779   1.270   1.123   0.806   0.730   0.533
+===  ======  ======  ======  ======  ======  ======
+
 Clock-pin slew
 --------------
 
