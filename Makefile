@@ -220,6 +220,16 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS, and every own check passed"
 
+# Release bars on the signed-off chip
+# Sign-off writes its record and applies the release bars only in runs of
+# their own: record with make signoff SIGNOFF_FLAGS=--record, commit
+# runs/signoff.csv, then run this target.
+.PHONY: signoff-release
+signoff-release:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) --release --out build/signoff/release -j $(NUM_THREADS) > $(SIGNOFF_LOGS)/release.log 2>&1; \
+	status=$$?; tail -n 40 $(SIGNOFF_LOGS)/release.log; exit $$status
+
 # Continuous integration
 ci: verify place check-place check-place-bad check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad
 	@echo "ci: 11 passed, 0 failed"
@@ -256,10 +266,11 @@ scan-sim-bad: $(SCAN_ODB)
 xcheck: $(xcheck_input_$(XCHECK_NETLIST))
 	scripts/xcheck_sim --work $(BUILD_DIR)/sim/xcheck_$(if $(XCHECK_NETLIST),$(notdir $(basename $(XCHECK_NETLIST))),rtl) $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST) --synth $(BUILD_DIR)/synth.v --odb $(SCAN_ODB))
 
-# The run must fail on a display port whose reset no longer clears dsp_valid
+# The run must fail on a display port whose reset no longer clears valid_out,
+# the register behind the dsp_valid pin
 xcheck-bad:
 	@mkdir -p $(BUILD_DIR)/sim/xcheck_bad
-	@{ scripts/xcheck_sim --work $(BUILD_DIR)/sim/xcheck_bad --drop-reset rtl/display_port.sv:dsp_valid; \
+	@{ scripts/xcheck_sim --work $(BUILD_DIR)/sim/xcheck_bad --drop-reset rtl/display_port.sv:valid_out; \
 	  echo $$? > $(BUILD_DIR)/sim/xcheck_bad/status; } | tee $(BUILD_DIR)/sim/xcheck_bad/run.log
 	@if [ "$$(cat $(BUILD_DIR)/sim/xcheck_bad/status)" = 0 ]; then \
 	  echo "xcheck-bad: the run passed an RTL copy without the dsp_valid reset"; exit 1; \
