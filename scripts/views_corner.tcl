@@ -26,12 +26,16 @@ puts "views: $corner Liberty read"
 read_db $::env(VIEWS_ODB)
 
 # Extract the routed wires
-# The kit's rules hold one model (index 0), so the slow corner with maximum
-# RC, the typical and the fast corner with minimum RC all use it, as in
-# sign-off.
+# The kit's rules hold one model (index 0). As in sign-off, the slow corner
+# takes 1.12 times its capacitance and the fast corner 0.88 times, with the
+# resistance unchanged.
 set spef $views/$::env(DESIGN)_$corner.spef
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+switch -glob $corner {
+  slow_* { adjust_rc -cc_factor 1.12 -gndc_factor 1.12 }
+  fast_* { adjust_rc -cc_factor 0.88 -gndc_factor 0.88 }
+}
 write_spef $spef
 puts "views: wrote $spef ([expr {[clock seconds] - $started}] s)"
 
