@@ -14,8 +14,8 @@ design in the Baguio-PC specification. Rules taken from either are cited here
 by section. The pad positions and bond pad centres are listed in the
 Baguio-PC pinout, which is generated from the final layout.
 
-The chip is not signed off. The open items are listed under Limitations and
-open items below.
+The chip is signed off (run release-1.0). Its remaining limitations are
+listed at the end of these notes.
 
 Supplies
 --------
@@ -243,48 +243,43 @@ short. The scan flush (``make scan-sim``) drives ``scan_in`` 25 ns and samples
 ``scan_out`` 35 ns after each rising edge, and every chain then shifts exactly
 its listed length. Outside test mode ``scan_out`` is held low.
 
-The chains of run route-01 hold 5,913 flops. The flow writes the full order,
-one flop per line from ``scan_in`` to ``scan_out``, to
+The chains of run release-1.0 hold 5,913 flops. The flow writes the full
+order, one flop per line from ``scan_in`` to ``scan_out``, to
 ``reports/scan_chains.txt`` in its build folder.
 
-=====  ======  ===============================  =========================================
-Chain  Flops   First flop (at ``scan_in``)      Last flop (at ``scan_out``)
-=====  ======  ===============================  =========================================
-0      1,478   ``u_core.u_adc_capture.``        ``u_core.u_adc_fifo.rd_gray[2]``
-               ``i_capture[12]``
-1      1,478   ``u_core.u_adc_capture.``        ``u_core.u_ring_rst_core_sync.``
-               ``holdoff[1]``                   ``u_sync.later_stages``
-2      1,478   ``u_core.u_ring_cdc.``           ``u_core.u_sweep.aborted[8]``
-               ``status_copy[37]``
-3      1,479   ``u_core.u_integrator.u_ram2.``  ``u_core.u_integrator.u_ram3.``
-               ``read_data[18]``                ``read_data[31]``
-=====  ======  ===============================  =========================================
+=====  ======  =========================================  ==========================================
+Chain  Flops   First flop (at ``scan_in``)                Last flop (at ``scan_out``)
+=====  ======  =========================================  ==========================================
+0      1,478   ``u_core.u_adc_capture.i_capture[12]``     ``u_core.u_adc_fifo.rd_gray[1]``
+1      1,478   ``u_core.u_adc_fifo.gen_pointer_sync[2].`` ``u_core.u_sweep.fifo_error``
+               ``u_rd_gray_sync.sync_stage0``
+2      1,478   ``u_core.u_ring.frame[215]``               ``u_core.u_integrator.u_ram2.read_data[2]``
+3      1,479   ``u_core.u_integrator.previous_sum[10]``   ``u_core.u_integrator.u_ram3.read_data[31]``
+=====  ======  =========================================  ==========================================
 
-Results of run route-01
------------------------
+Results of run release-1.0
+--------------------------
 
-The figures below come from the routed chip of run route-01 on a 2.35 mm die.
-Power is the sign-off figure at the typical corner in the window of the last
-B pulse of the workload run, a full four-pair bearing under full-scale sea
-clutter. The chip is being rebuilt on a 2.3935 mm die, and these figures will
-change with it.
+The figures below come from the signed-off chip of run release-1.0 (commit
+83c09fe) on its 2.3935 mm die. Power is the sign-off figure at the typical
+corner. The peak is the last B pulse of the workload run, a full four-pair
+bearing under full-scale sea clutter. The Baguio-PC power report gives every
+figure per rail, layer and pad.
 
 ==========================================  ===============================
-Figure                                      Run route-01
+Figure                                      Run release-1.0
 ==========================================  ===============================
-Power, B-pulse window                       61.9 mW (estimate 40 mW)
-Power in clocks, flops, logic, macros,      19.5, 20.0, 7.7, 3.0 and
-pads                                        11.7 mW
-Power over the whole BIST run               45.7 mW
-Static drop at peak power                   0.518% (6.2 mV), 0.65% at
-                                            1.25 times (limit 2%)
-Worst current density at 1.25 times         67% of the DC limit (B pulse),
-                                            52% (BIST)
-Setup slack, slow corner, func and shift    +0.251 ns and +3.769 ns
-Hold slack, shift, every corner             +0.049 ns worst
-Hold slack, display outputs, func           -0.976 ns slow, -0.810 ns
-                                            typical, -0.684 ns fast
-Core clock insertion delay from the pad     2.68 ns slow, 1.23 ns fast
+Power, last B pulse                         84.2 mW, 28.7 mW of it in the
+                                            output pads on the I/O supply
+Power, BIST interval and idle               48.6 mW and 38.2 mW
+Static drop at peak power                   0.606% VDD, 0.555% VSS; 0.76%
+                                            and 0.69% at 1.25 times
+                                            (limit 2%)
+Worst current density at 1.25 times         43.1% of the 105 C DC limit
+Setup slack, slow corner, func and shift    +0.631 ns and +4.541 ns
+Hold slack, every mode and corner           +0.051 ns worst
+Display outputs, hold and setup             +0.42 ns and +4.73 ns worst
+Core clock insertion delay from the pad     2.77 ns slow, 1.27 ns fast
 Scan chain lengths                          1,478, 1,478, 1,478 and 1,479
 ==========================================  ===============================
 
@@ -311,47 +306,26 @@ timing model is written in a session that loads only its own corner, because
 with several corners loaded the fast model takes the slow delays. The models
 are written without the board's driving cell on the inputs, which would add
 about 0.1 ns to every arc. The kit's extraction rules hold a single model, so
-the three SPEF files are extracted alike, as in sign-off.
+the slow and fast SPEF files take 1.12 and 0.88 times its capacitance, as in
+sign-off.
 
 Limitations and open items
 --------------------------
 
-The whole sign-off of run route-01 ends open. These items stand open, with
-their figures from that run.
+The whole sign-off of run release-1.0 passed. These limitations remain.
 
-- The display outputs miss hold at every corner, by up to 0.98 ns at the slow
-  corner. A new word then reaches the pins before the ``dsp_clk`` edge that
-  launches it, and a display processor with zero hold time captures it in
-  place of the previous word. The planned data delay of about
-  1 ns ahead of the display pads is not in the layout yet (Baguio-PC
-  specification, section Timing budgets).
-- ``test_mode`` drives 106 pins unbuffered, with 1.54 ns of slew against the
-  1.2 ns limit at the slow corner, and one SRAM data input has 0.667 ns
-  against 0.595 ns.
-- The falling-edge ADC capture registers are clocked 1.05 ns from the mean of
-  the ADC port registers, against the 0.75 ns allowed.
-- Three SRAM read registers see 215 ps of clock slew at the typical corner,
-  against 150 ps.
-- The GDS is filled on Metal1 to Metal5 only. Activ and GatPoly are under
-  their minimum density, and a few 800 um windows of Metal1 to Metal5 are
-  under 25%.
-- In run route-01 the signal ports sit on the bond pads' TopMetal2, above the
-  Metal5 limit of signal routing.
 - The chains contain no lockup latch, although the Baguio-PC specification,
   section Modes, places one where a chain passes between branches of the
-  clock tree. Chains 0, 1 and 2 change clock root two, two and one times.
-  Hold in shift is met by hold buffers at every corner.
+  clock tree. Hold in shift is met by hold buffers at every corner.
 - Only scan shift is timed and flushed. Capture with ``scan_en`` low in test
   mode is not a timed mode, and no test patterns are delivered.
 - The BIST failure path (``bist_state`` 3) is not reached in simulation,
   because no input at the pins can make the fault-free macro models return a
   wrong word.
-- The current density of the BIST case averages the whole BIST run, which also
-  holds ordinary bearings, so it understates the macros' current during BIST.
+- The DC current limits hold at 105 C, and the kit gives no rule to restate
+  them at 125 C. The worst supply wire is at 43.1% of the 105 C limit.
+- The kit's I/O documentation gives no current rating for the supply pads.
 - No order between the core and I/O supplies was analysed.
 - The Liberty models give the ``dsp_clk`` output arcs against ``dsp_clk``
   itself, because that clock is generated at its pin. Time the display port
   from the SDC and SPEF instead.
-- The pinout of run route-01 is on a 2.35 mm die. The rebuilt chip on its
-  2.3935 mm die moves every bond pad, so take the coordinates from the
-  Baguio-PC pinout of the final run.

@@ -587,7 +587,8 @@ valid output therefore passes five ``sg13g2_dlygate4sd3_1`` and then an
 leave through the same structure and the data trails by the delay cells.
 The chain is sized at the slow corner, where five cells give about 2.7 ns,
 and still leaves hold margin at the fast one, where they give about 1.1 ns.
-On the routed chip hold at the display pins is +1.69, +0.84 and +0.42 ns at
+On the released chip (run release-1.0) hold at the display pins is +1.69,
++0.84 and +0.42 ns at
 the slow, typical and fast corners, and setup +4.73, +6.33 and +7.19 ns. In 6 core cycles two bins arrive and ``dsp_clk`` rises three times, so
 ``dsp_valid`` is high in two of every three periods, 60 MHz x 2/3 = 40 MS/s.
 
@@ -606,7 +607,9 @@ route-01 measured 61.9 mW at the typical corner, averaged over the whole
 workload run. Over the last B pulse alone (the window between the
 testbench's ``power_from_ns`` and ``power_to_ns``) the same database draws
 83.5 mW, of which 28.7 mW is in the output pads on the 3.3 V I/O supply and
-54.8 mW is on VDD. The margins below are derived from the B-pulse figure,
+54.8 mW is on VDD. The released chip (run release-1.0) draws 84.2 mW over the same window,
+with a drop of 0.76% at 1.25 times and its worst supply wire at 43.1% of the
+105 C limit. The margins below are derived from the route-01 B-pulse figure,
 45.7 mA per rail at 1.2 V and 57.1 mA at 1.25 times. The Baguio-PC power
 report gives every figure with its run.
 

@@ -73,3 +73,13 @@ figure. From route-02 on the figures are sign-off's.
      - 2 (M5.d, open trunk)
      - 841,722
      - 42,595
+   * - release-1.0
+     - 83c09fe
+     - GDS from a fresh clone, whole sign-off: SIGNOFF PASS
+     - +0.631
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 842,538
+     - 42,595

@@ -7,70 +7,80 @@ or B code of a 64-chip complementary Golay pair, rotates the stored A result
 by a tracked Doppler phase, adds it to the B result, integrates the magnitudes
 of up to four pairs per bearing in SRAM, and streams one 16-bit word per range
 bin to the display processor. The core runs at 120 MHz with eight 512x32 SRAMs
-and 71 pads.
+and 71 pads on a 2.3935 mm square die.
 
 ![Routed chip](doc/figures/baguio_routed.png)
 
-The picture shows the routed chip of run route-01 before metal fill: the pad
+The picture shows the routed chip of run release-1.0 before fill: the pad
 ring, the range history macros (north-east) and integration macros
 (south-east) around their 110 um channels, the correlator in the west, and the
 TopMetal power grid.
 
 ## Status
 
-The chip is **not signed off**. It is routed, with seal ring and fill, and the
-whole `signoff` run on it ends in `SIGNOFF OPEN`: 24 checks pass, and
-routing, drc, slack, clocks, electrical and record are open, each item listed
-in `signoff/pending`. `make gds` on a clean clone of
-commit 2869009 rebuilt the GDS in 27 minutes at 8 threads, with a routed DEF
-equal to the one signed off here, byte for byte. The RTL is frozen at commit
-2426219: later RTL changes need a reason from a report, a review finding or a
-failing test. The figures below come from commit ce1f814 (runs route-01 and
-place-01), with the whole sign-off run in `build/signoff/full`.
+The chip is **signed off**: the whole `signoff run` of release-1.0 ends in
+`SIGNOFF PASS` (28 checks passed; lock and record not applicable in that run,
+see below), and every own check, the scan flush and the four-state simulation
+of the final netlist pass. The chip was built from a fresh clone of commit
+83c09fe with an empty build folder (GDS in 34 minutes at 8 threads), and
+`runs/signoff.csv` holds its recorded figures. The commits after 83c09fe
+change no part of the chip. The release bars (`make signoff-release`) are
+applied in a run of their own, whose verdict is given in
+`runs/release-1.0.rst`. The RTL is frozen at 2426219, and the one change
+since, the display-port output delay, has its reason in the sign-off report
+of route-01. All figures below come from run release-1.0 (commit 83c09fe).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Throughput over a full bearing | 40.0 MS/s | 40.0 MS/s | signoff bench, workload |
-| Testbench runs on RTL | all pass | 11 of 11 | signoff bench |
-| Testbench runs on synthesized and final netlists, 4 starts each | all pass | all pass, BIST included | signoff gatesim, route-01 |
-| Mutants caught, all modules | 85% | 93% (28 of 30) | signoff mutants |
-| Mutants caught, control | 70% | 80% (16 of 20) | signoff mutants |
-| RTL line and branch coverage | 90% | 99.8% and 99.7% | signoff coverage |
-| Logic cells at first synthesis | nearer 33,000 of TAPS 64 or 80 | 42,028 (64 taps), 47,490 (80 taps) | synth-01 |
-| Setup slack, slow corner, func / shift | 0 ns | +0.251 ns / +3.769 ns | signoff slack, route-01 |
-| Hold slack, shift, every corner | 0 ns | +0.049 ns worst | signoff slack, route-01 |
-| Hold slack, display outputs, func | 0 ns | **-0.976 ns** at slow | signoff slack, route-01 |
-| Core clock insertion delay from the pad | 3.5 ns | 2.68 ns slow, 1.75 typ, 1.23 fast | clock-latency, route-01 |
-| Core clock skew at the registers | 0.6 ns | 0.40 ns slow, 0.30 typ, 0.25 fast | clock-latency, route-01 |
-| Clock pin slew at typical | 150 ps | **215 ps** on 3 pins | signoff clocks, route-01 |
-| Port skew of the ADC capture registers | 0.75 ns | **1.047 ns** | signoff clocks, route-01 |
-| Static IR drop per rail at 1.25 x peak | 2% | 0.65% VDD, 0.64% VSS | ir-restate, route-01 |
-| Supply current density at 1.25 x, B pulse | 70% of the DC limit | 67% worst (Metal1 VSS rail) | em-check, route-01 |
-| Supply current density at 1.25 x, BIST | 70% of the DC limit | 52% worst (Metal1 VSS rail), averaged over the whole bist run | em-check, route-01 |
-| TopMetal2 spacing beside wide lines | 5 um | 5.00 um closest | tm2-spacing, route-01 |
-| Core utilization | 52% | 54.9% after the tree and repair | utilization, route-01 |
-| Power, B-pulse window | estimate 40 mW | 61.9 mW | signoff power, route-01 |
-| Router markers, antennas, LVS | clean | clean | signoff routing, antenna, lvs |
-| DRC | clean | **density only**: Activ, GatPoly, Metal1 to Metal5 windows | signoff drc, route-01 |
-| Scan chains | 4, flushed on the final netlist | 1478, 1478, 1478, 1479 flops, all pass | scan-sim, route-01 |
+| Throughput over a full bearing | 40.0 MS/s | 40.0 MS/s | signoff bench |
+| Testbench runs on RTL and on the final netlist | all pass | 11 of 11, 4 starts each on the netlist, BIST on all 8 macros included | signoff bench, gatesim |
+| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | signoff mutants |
+| RTL line and branch coverage | 90% | 99.76% and 99.68% | signoff coverage |
+| Die area | 5.722 to 5.736 mm2 | 5.729 mm2 (2,393.5 um square) | signoff goals |
+| Core utilization | 52% at freeze | 52.3% (frozen outline held) | utilization |
+| Setup slack, func, slow / typ / fast | 0 ns | +0.631 / +3.641 / +5.266 ns | signoff slack |
+| Setup slack, shift, slow | 0 ns | +4.541 ns | signoff slack |
+| Hold slack, func and shift, worst corner (fast) | 0 ns | +0.051 ns | signoff slack |
+| Display output hold, slow / typ / fast | 0 ns | +1.690 / +0.844 / +0.422 ns | signoff slack |
+| Display output setup, slow / typ / fast | 0 ns | +4.728 / +6.334 / +7.188 ns | signoff slack |
+| Core clock insertion delay from the pad | 3.5 ns | 2.77 ns slow, 1.81 typ, 1.27 fast | clock-latency |
+| Core clock skew, every functional sink | 0.6 ns | 0.43 ns slow, 0.32 typ, 0.27 fast | clock-latency |
+| ADC capture registers off the mean arrival | 0.75 ns | 0.497 ns slow, 0.309 typ, 0.193 fast | signoff clocks |
+| Clock pin slew at typical | 150 ps | 36 ps | signoff clocks |
+| Electrical (slew, capacitance, fanout) | kit and SDC limits | no pin over, both modes, every corner | signoff electrical |
+| Power, last B pulse / BIST / idle | - | 84.2 / 48.6 / 38.2 mW | signoff power |
+| Static IR drop at 1.25 x peak, VDD / VSS | 2% | 0.757% / 0.694% | ir-restate |
+| Supply current density at 1.25 x, worst wire | 70% of the DC limit | 43.1% (VDD Metal1 rail) of the 105 C limit | em-check |
+| TopMetal2 spacing beside wide lines | 5 um | 5.00 um closest | tm2-spacing |
+| Routing, LVS, antennas, DRC with density | clean | clean; no signal on TopMetal1 or TopMetal2 | signoff routing, lvs, antenna, drc |
+| Scan chains | 4, flushed on the final netlist | 1,478, 1,478, 1,478, 1,479 flops, all pass | scan-sim |
+| Unknown outputs after reset | none | none on RTL and final netlist | xcheck |
 
-Closed: the specification and interface, the bit-exact model, the RTL of
-every unit (frozen), the testbench with its mutant and coverage bars, the
-constraints of both modes, and the flow from RTL to a routed GDS with seal
-ring and fill.
+Closed: the specification, interface and review table; the bit-exact model; the
+RTL (frozen); the testbench with directed tests for every mutant that an
+input can reach; the constraints of both modes; the flow from RTL to a filled,
+sealed GDS on the frozen 2,393.5 um outline, with a scripted routed ECO and
+per-corner timing that matches sign-off within 1 ps; the whole sign-off; the
+power report, pinout, integration notes and hand-off views.
 
-Open, each in `signoff/pending` with its figure: hold at the display outputs
-(the planned 1 ns of data delay is not in yet), electrical slew on the
-`test_mode` pad net, ADC capture port skew, clock pin slew on three SRAM read
-registers, Activ, GatPoly and metal density fill, the signal ports sitting on
-the bond pads' TopMetal2 against the Metal5 routing limit, and the recorded
-figures. The BIST current-density figure averages the whole bist run
-(45.7 mW), which also holds ordinary bearings, and not the BIST interval
-alone, so it understates the macros' peak during BIST.
+Open: these are written down and not closed.
 
-At RTL freeze the cells cover 836,945 um2 and the macros 637,759 um2, so the
-square outline at 52% core utilization is a 1.684 mm core in a 2.394 mm die
-(5.73 mm2). The layout still uses the 2.35 mm die of place-01, at 54.9%.
+- The DC current limits of the technology LEF hold at 105 C, and the kit
+  gives no rule to restate them at 125 C, where the requirement sets the 70%
+  target. The worst wire is at 43.1% of the 105 C limit, so the target holds
+  if the 125 C limit is at least 62% of it. Black's equation with usual
+  aluminium parameters would put it at 50 to 58% (run record power-01).
+- The scan chains have no lockup latch, although the specification's section
+  Modes places one where a chain passes between branches of the clock tree.
+  Hold in shift is met at every corner by hold buffers instead. Scan capture
+  is not timed and no test patterns are delivered.
+- Three mutants (ADC `wr_en`, the display gap counter, the `ring_cdc` request
+  compare) survive because no input at the pins can show them. The review
+  table gives each argument and the test that tried.
+- The kit's I/O documentation gives no current rating for the supply pads,
+  so the pad currents in the power report are compared with none.
+- The release-1.0 sign-off ran in a clone outside the project folder, so its
+  lock check had nothing to compare. The release-bar run compares it.
 
 ## Tools
 
@@ -86,28 +96,33 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement checks, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, each with its failing case |
+| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement and pinout check and its failing case, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, each with its failing case |
 | `make` | The flow to the routed GDS with seal ring and fill |
-| `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `stitch`, `place`, `cts`, `global_route`, `route`, `final`, `gds` | One stage and the stages before it |
-| `signoff run signoff/baguio.toml` | The whole sign-off of the routed chip (about 30 minutes) |
-| `make own-checks` | Insertion delay and skew, utilization and outline, TopMetal2 spacing, current density and IR drop at 1.25 times, on the final database and the sign-off run |
+| `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `stitch`, `place`, `cts`, `global_route`, `route`, `eco`, `final`, `gds` | One stage and the stages before it |
+| `make signoff` | From a clean checkout: the chip to GDS, the whole `signoff run`, the BIST and idle power runs, the own checks, the scan flush and four-state simulation of the final netlist, and the views. It fails unless sign-off passes and every step passes. `SIGNOFF_FLAGS="--record --release"` records the figures and applies the release bars |
+| `make views` | Hand-off views in `build/views/`: GDS with seal ring and fill, LEF abstract, Liberty and SPEF for each corner, final netlist with and without supply pins, SDC of both modes |
+| `make own-checks` | Insertion delay and skew, the frozen outline and utilization, TopMetal2 spacing, current density and IR drop per rail at 1.25 times, on the final database and the sign-off runs |
+| `make corner-timing` | The flow's timing of each mode at each corner in a session of its own, display port and ADC capture clocks included |
+| `make pinout PINOUT_RUN=...`, `make power-report POWER_LAYOUT=... POWER_COMMIT=...` | Regenerate `doc/pinout.rst` and `doc/power.rst` from the final database and the sign-off runs |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make picture`, `make routed-picture` | Redraw the placed and the routed pictures in `doc/figures/` |
 
 Each stage writes a checkpoint under `build/baguio/` and reruns only when the
 content of its inputs changes. `NUM_THREADS` (default 8) is pinned in every
-OpenROAD run, so a run repeats exactly at the same count.
+OpenROAD run and is part of each stage's stamp, so a run repeats exactly at
+the same count, and a different count rebuilds from the floorplan.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table (`design_review.rst`) |
+| `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table (`design_review.rst`), power report (`power.rst`), pinout (`pinout.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `baguio` is the pad ring, `baguio_core` the core |
 | `model/` | Bit-exact reference model and the case generator |
 | `tb/`, `tests/` | Top-level testbench, generated cases, scan and four-state testbenches |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan and placement checks |
-| `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | Scan flush, four-state simulation, content stamps, layout picture, table generator |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, the floorplan and placement checks, and the per-corner timing |
+| `mk/` | Make fragments of the fill, views, pinout, power report and per-corner timing |
+| `signoff/` | Sign-off configuration (`baguio.toml` with the B-pulse window, `baguio_bist.toml` and `baguio_idle.toml` for the other windows, `baguio_chip.toml` shared), locked limits and open items |
+| `scripts/` | Scan flush, four-state simulation, own checks, reports, content stamps, layout pictures |
+| `runs/` | Table of runs, a record of each run that decided something, and `signoff.csv` |
