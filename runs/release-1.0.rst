@@ -40,7 +40,7 @@ Sign-off
 
 The lock check had nothing to compare in the clone, which lies outside the
 project's own folder, and the record was written by this run, so neither was
-judged here. Both are judged in the release-bar run.
+judged here. Both passed in the release-bar run below.
 
 ===========================================  ====================  ================================
 Figure                                       Limit                 release-1.0
@@ -61,6 +61,19 @@ Mutants, all / control                       85% / 70%             96.7% / 90%
 Coverage, lines / branches                   90%                   99.76% / 99.68%
 Testbench runs on the final netlist          all                   11 of 11, 4 starts each, BIST in
 ===========================================  ====================  ================================
+
+Release bars
+------------
+
+``make signoff-release`` ran ``signoff run signoff/baguio.toml --release``
+on the same build from the project checkout at commit f37a1fb, which holds
+``runs/signoff.csv``. It judged the lock and the record too (02:41 to 02:55):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Flow against sign-off
 ---------------------

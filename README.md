@@ -24,9 +24,9 @@ see below), and every own check, the scan flush and the four-state simulation
 of the final netlist pass. The chip was built from a fresh clone of commit
 83c09fe with an empty build folder (GDS in 34 minutes at 8 threads), and
 `runs/signoff.csv` holds its recorded figures. The commits after 83c09fe
-change no part of the chip. The release bars (`make signoff-release`) are
-applied in a run of their own, whose verdict is given in
-`runs/release-1.0.rst`. The RTL is frozen at 2426219, and the one change
+change no part of the chip. The release bars (`make signoff-release`, a
+run of their own on the same build) also end in `SIGNOFF PASS`, with 30
+checks passed, the lock and the record included. The RTL is frozen at 2426219, and the one change
 since, the display-port output delay, has its reason in the sign-off report
 of route-01. All figures below come from run release-1.0 (commit 83c09fe).
 
@@ -80,7 +80,8 @@ Open: these are written down and not closed.
 - The kit's I/O documentation gives no current rating for the supply pads,
   so the pad currents in the power report are compared with none.
 - The release-1.0 sign-off ran in a clone outside the project folder, so its
-  lock check had nothing to compare. The release-bar run compares it.
+  lock check had nothing to compare there; the release-bar run compared it
+  and passed.
 
 ## Tools
 
