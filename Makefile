@@ -183,6 +183,11 @@ picture: $(BUILD_DIR)/6_place.odb
 cases:
 	python3 model/gen_cases.py
 
+# Clock gate cases of tests/gating_tb.sv
+.PHONY: gating-cases
+gating-cases:
+	python3 model/gen_gating_cases.py
+
 # Sign-off of the sources: lock, design, testbench and mutants
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 bench:
@@ -234,8 +239,10 @@ signoff-release:
 	status=$$?; tail -n 40 $(SIGNOFF_LOGS)/release.log; exit $$status
 
 # Continuous integration
-ci: verify place check-place check-place-bad check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad
-	@echo "ci: 11 passed, 0 failed"
+ci: verify place check-place check-place-bad check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad \
+  gate-audit gate-audit-bad
+	$(MAKE) --no-print-directory clock-pairs clock-pairs-bad OWN_ODB=$(BUILD_DIR)/6_place.odb
+	@echo "ci: 15 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -299,8 +306,8 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 .PHONY: own-checks clock-latency clock-latency-bad utilization utilization-bad tm2-spacing tm2-spacing-bad \
 	em-check em-check-bad ir-restate ir-restate-bad
 
-own-checks: clock-latency utilization tm2-spacing em-check ir-restate
-	@echo "own-checks: 5 passed"
+own-checks: clock-latency utilization tm2-spacing em-check ir-restate clock-pairs
+	@echo "own-checks: 6 passed"
 
 $(OWN_DIR)/.dir:
 	mkdir -p $(OWN_DIR)

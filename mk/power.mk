@@ -89,3 +89,34 @@ grid-estimate: $(GRID_ODB)
 	  $(OPENROAD) -log $(GRID_DIR)/supply_shapes.log scripts/supply_shapes.tcl
 	python3 scripts/em_check.py --shapes $(GRID_DIR)/supply_shapes.tsv --lef $(TECH_LEF) \
 	  --workload estimate=$(GRID_DIR) --table $(GRID_DIR)/em_check.tsv
+
+# Power breakdown by unit and group
+
+.PHONY: power-breakdown power-breakdown-bad
+
+POWER_RUNS ?= $(SIGNOFF_RUN) $(IDLE_RUN) $(BIST_RUN)
+POWER_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/$(MACROS)_typ_1p20V_25C.lib
+BREAKDOWN_DIR ?= $(OWN_DIR)/power_breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUNS) $(addprefix --liberty ,$(POWER_LIBERTY)) --output $(BREAKDOWN_DIR)
+
+# The script must reject a copy of the first run whose dsp_clk pad draws nothing
+BAD_POWER_RUN := $(firstword $(POWER_RUNS))
+power-breakdown-bad:
+	@rm -rf $(BREAKDOWN_DIR)/bad && mkdir -p $(BREAKDOWN_DIR)/bad/damaged/layout $(BREAKDOWN_DIR)/bad/damaged/power
+	ln -s $(abspath $(BAD_POWER_RUN))/layout/final.v $(BREAKDOWN_DIR)/bad/damaged/layout/final.v
+	cp $(BAD_POWER_RUN)/report.json $(BREAKDOWN_DIR)/bad/damaged/report.json
+	awk -F'\t' -v OFS='\t' '$$1 == "u_pad_dsp_clk" { $$3 = $$4 = $$5 = $$6 = 0 } { print }' \
+	  $(BAD_POWER_RUN)/power/instances.tsv > $(BREAKDOWN_DIR)/bad/damaged/power/instances.tsv
+	@python3 scripts/power_breakdown.py $(BREAKDOWN_DIR)/bad/damaged $(addprefix --liberty ,$(POWER_LIBERTY)) \
+	  --output $(BREAKDOWN_DIR)/bad > $(BREAKDOWN_DIR)/bad/run.log; status=$$?; \
+	grep '^power_breakdown' $(BREAKDOWN_DIR)/bad/run.log; \
+	if [ $$status = 0 ]; then \
+	  echo "power-breakdown-bad: the script passed a power table without the dsp_clk pad"; exit 1; \
+	elif ! grep -q "FAIL the instances add up to" $(BREAKDOWN_DIR)/bad/run.log; then \
+	  echo "power-breakdown-bad: the script failed for another reason than the missing power"; exit 1; \
+	else \
+	  echo "power-breakdown-bad: the script rejected the power table without the dsp_clk pad, as it must"; \
+	fi

@@ -32,3 +32,21 @@ corner-timing-bad: $(CORNER_ODB) | $(OWN_DIR)/.dir
 	else \
 	  echo "corner-timing-bad: the report refused the SPEF with 1,000 nets, as it must"; \
 	fi
+
+# Paths between the clocks
+.PHONY: clock-pairs clock-pairs-bad
+
+clock-pairs: $(OWN_ODB) | $(OWN_DIR)/.dir
+	PAIRS_ODB=$(OWN_ODB) $(OPENROAD) -log $(OWN_DIR)/clock_pairs.log scripts/clock_pairs.tcl
+
+# The check must reject a copy in which an ADC register feeds a ring register
+clock-pairs-bad: $(OWN_ODB) | $(OWN_DIR)/.dir
+	DAMAGE=pairs DAMAGE_ODB=$(OWN_ODB) DAMAGE_OUT=$(OWN_DIR)/bad_pairs.odb \
+	  $(OPENROAD) -log $(OWN_DIR)/damage_pairs.log scripts/damage_copy.tcl
+	@if PAIRS_ODB=$(OWN_DIR)/bad_pairs.odb $(OPENROAD) -log $(OWN_DIR)/clock_pairs_bad.log scripts/clock_pairs.tcl; then \
+	  echo "clock-pairs-bad: the check passed an ADC register feeding a ring register"; exit 1; \
+	elif ! grep -q "FAIL adc_clk to ring_clk" $(OWN_DIR)/clock_pairs_bad.log; then \
+	  echo "clock-pairs-bad: the check failed for another reason than the adc_clk to ring_clk path"; exit 1; \
+	else \
+	  echo "clock-pairs-bad: the check rejected the ADC to ring path, as it must"; \
+	fi

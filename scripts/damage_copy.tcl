@@ -27,6 +27,18 @@ switch $damage {
     }
     puts "damage_copy: removed $removed macros"
   }
+  pairs {
+    # Feed a ring register from an ADC register
+    set source [$block findInst u_core.u_adc_capture.armed]
+    set sink [$block findInst {u_core.u_ring.frame\[0\]}]
+    if {$source eq "NULL" || $sink eq "NULL"} {
+      error "damage_copy: no u_core.u_adc_capture.armed or u_core.u_ring.frame\[0\] in $::env(DAMAGE_ODB)"
+    }
+    set data [$sink findITerm D]
+    $data disconnect
+    $data connect [[$source findITerm Q] getNet]
+    puts "damage_copy: [$sink getName]/D now on [[[$source findITerm Q] getNet] getName]"
+  }
   default {
     error "damage_copy: unknown damage $damage"
   }

@@ -48,6 +48,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan stitching puts a lockup latch where a chain passes from one clock root to another between rising-edge flops"
 
+# Clock gate testbench, counted for coverage and mutants
+[[extra_bench]]
+top = "gating_tb"
+files = ["tests/gating_tb.sv"]
+plusargs = ["+test=gates_restart", "+test=gates_bist_drain", "+test=gates_config"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "mbist"
