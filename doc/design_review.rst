@@ -5,10 +5,13 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported only faults that they could show with a failing case.
 Findings R1 to R16 come from that review, S1 to S4 from a second reading
-of the plan, and P1 to P5 from the reading of the release 1.1 plan against
-the released chip's records and the kit's layer directions. All cases held, and the plan was fixed without easing a
-requirement. The fixes are in the Baguio-PC specification and the Baguio-PC
-interface, where you can look up the rules that the tests check.
+of the plan, P1 to P5 from the reading of the release 1.1 plan against
+the released chip's records and the kit's layer directions, and Q1 to Q4
+from the reading of the release 1.2 plan (clock gating) against the released
+RTL, the clock tree script and the records of release 1.1. All cases held,
+and the plan was fixed without easing a requirement. The fixes are in the
+Baguio-PC specification and the Baguio-PC interface, where you can look up
+the rules that the tests check.
 
 In the last column, workload, adc_fast, adc_slow, ring_loads, resets_core,
 resets_ring, bist, triggers, config, test_mode and restarts are testbench runs, and each of them
@@ -256,6 +259,51 @@ release-1.1, which also made the layout checks named below.
      - Grid candidates are judged after the clock tree, at global route, and
        confirmed on the final database.
      - grid-01, release-1.1
+   * - Q1
+     - A slot gate that passes only the update edge leaves the bearing-start
+       clears undone: the DC mean is cleared at a bearing's first sample and
+       updated an edge later, the tracker phase is cleared at bin 0 of the
+       pair-0 A pulse and updated eight edges after each B bin. Every bearing
+       after the first would start from the last one's mean and phase.
+     - serious
+     - The enable of each gate is the OR of every condition that loads or
+       clears its registers. The data path gates stay open for the whole
+       sweep and its drain.
+     - restarts, workload and ring_loads on RTL and final netlist
+       (release-1.2), gates_restart of the clock gate testbench, gate audit
+   * - Q2
+     - A configuration copy gated on the load toggle never delivers the edge
+       at which ``cmd_restart`` and ``cmd_bist_start`` fall, so sweep control
+       stays idle after a restart and BIST starts again after every run.
+     - serious
+     - The configuration copy and its command strobes stay on the
+       free-running clock.
+     - restarts, bist and config on RTL and final netlist (release-1.2),
+       gates_config and gates_bist_drain of the clock gate testbench
+   * - Q3
+     - Ring loads cannot wait for the gates to close: the restarts run
+       writes a restart in mid-pulse, and the sweep stops one cycle after the
+       copy. Delaying the load would change bins and counters against the
+       model.
+     - serious
+     - A load, a restart and a BIST request act in the same cycle as before.
+       Sweep control opens the gates that they affect and starts each unit's
+       drain when the sweep ends.
+     - ring_loads, restarts and bist on RTL and final netlist (release-1.2),
+       gates_restart (two bearings after a restart with every gate closed)
+       and gates_bist_drain (BIST requested 8 to 41 cycles after a sweep)
+   * - Q4
+     - A slot gate behind a unit gate costs a second gate delay (3.58 ns
+       against the 3.5 ns insertion limit), and a gate on the root net
+       clocks its registers a gate delay and a subtree after the ungated
+       ones.
+     - serious
+     - One gate in every clock path, with the unit enable folded into each
+       slot gate's enable. Every gate is fed from a trunk tap ahead of the
+       balanced tree, and the clock tree script balances each gate's
+       registers against the ungated ones.
+     - clock-latency on the final layout and sign-off clocks (release-1.2),
+       run record clocks-02
 
 Directed tests
 --------------

@@ -103,6 +103,19 @@ Clock         Direction  Frequency    Notes
                                       core reset.
 ============  =========  ===========  ==============================================
 
+``dsp_clk`` runs whenever the core is out of reset, between bearings too,
+because the display processor of the existing board expects a free-running
+clock. Its pad drives the 10 pF board load at 60 MHz, which takes about
+10 pF x (3.3 V)\ :sup:`2` x 60 MHz = 6.5 mW from the I/O supply. A display
+processor that accepts a gapped clock would let that power be saved between
+bearings, but this chip never stops ``dsp_clk``. The Baguio-PC power report
+gives the pad's power in the idle window.
+
+The core gates the clock of each data path unit between sweeps (Baguio-PC
+specification, section Clock gates), which changes nothing at the pins. A
+ring load, a restart or a BIST request acts in the same core cycle whether
+the gates are open or closed.
+
 A sweep processes one range bin every three core cycles, so ``core_clk`` must
 stay at three times the ADC sample rate. The ADC FIFO and its prefill absorb a
 mismatch of 1,000 ppm either way between ``adc_clk`` and a third of

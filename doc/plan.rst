@@ -341,6 +341,60 @@ ring's end is still in reset is seen as new when that end is released, and
 the held word waits for it. The ring then shows the present state after
 its own reset, including a BIST result that finished during it.
 
+Clock gates
+~~~~~~~~~~~
+
+Every register group that holds its value between sweeps sits behind exactly
+one ``clock_gate`` (``sg13g2_slgcp_1``), whose enable is launched by flops.
+Sweep control keeps one enable register for each unit gate. The data path
+gates open while sweep control is in state SWEEP and for a drain of 48 cycles
+after it leaves that state, whether the sweep ended at its last sample, at a
+restart, at an abort or at a BIST request. The memory, tracker and BIST
+gates also open from the first BIST state (the 32-cycle drain before BIST
+starts) to 8 cycles after the last one, since BIST reads move the SRAM read
+registers and the tracker's pipeline as a sweep does. A sweep entered at
+edge *s* and left at edge *x* gives data path gates that pass edges *s* + 2
+to *x* + 49. The first register behind them that can change does so at edge
+*s* + 2, when ``dc_remove`` takes the first sample. The gate audit shows that
+a drain of 16 cycles lets tracker registers change behind the closed gate and
+that 24 does not.
+
+=========================  ===========================================  ==================================================
+Gate                       Enable                                       Registers
+=========================  ===========================================  ==================================================
+``u_cg_dc_remove``         sweep or data path drain                     all of ``dc_remove``
+``u_cg_correlator_unit``   sweep or data path drain                     sample, count, rounding and bin registers
+``u_cg_correlator``        unit enable and ``operand_valid``            the tap chain (partial sums), one edge per slot
+``u_cg_code``              unit enable, ``y_valid`` and ``y_first``     tap weights, shift and pulse settings, one edge
+                                                                        per pulse
+``u_cg_history``           sweep, data path drain, BIST or BIST drain   all of ``history_bank`` and the clocks of H0 to H3
+``u_cg_tracker``           sweep, data path drain, BIST or BIST drain   all of ``doppler_tracker``
+``u_cg_pair_summer``       sweep or data path drain                     all of ``pair_summer``
+``u_cg_integrator``        sweep, data path drain, BIST or BIST drain   all of ``integrator`` and the clocks of I0 to I3
+``u_cg_display``           sweep or data path drain                     the display queue's words, first flags and write
+                                                                        pointer
+``u_cg_mbist``             BIST or BIST drain                           all of ``mbist``
+``u_cg_word`` (16)         the word's write select in the ADC domain    one FIFO word each, one ``adc_clk`` edge per write
+=========================  ===========================================  ==================================================
+
+A slot gate takes the free clock and holds the unit enable in its own
+enable, so no gate stands behind another and every gated register has one
+gate delay in its clock path. The enable of each gate is the OR of every
+condition that loads or clears its registers. The data path gates open for
+the whole sweep, so the bearing-start clears of the DC mean (first sample of
+a bearing) and of the tracker phase (bin 0 of the pair-0 A pulse) fall inside
+them.
+
+What stays on the free-running clock is sweep control with the active
+configuration, the FIFO read side and its pointer synchronizers, the ring
+crossing with the configuration copy and its command strobes, the ring, the
+reset synchronizers, the ``dsp_clk`` divider, the display queue's read side
+and the registers that drive the display pins. A ring load, a restart and a
+BIST request therefore act in the same cycle as without gates, whatever the
+state of the gates, and sweep control starts each drain when the sweep ends.
+The display port keeps ``dsp_clk`` running and goes on counting its gap
+between bearings.
+
 Resets
 ------
 
@@ -549,6 +603,20 @@ tree spreads from the centre over up to 2 x 0.82 = 1.64 mm to the core
 corners, with the SRAM clock pins on the same tree as their read registers.
 The ``adc_clk`` and ``ring_clk`` trees stay short and local to their pads.
 
+Each unit gate takes a tap buffer (``sg13g2_buf_16``) beside the trunk
+buffer nearest to it, driven from that trunk buffer's input, so that no gate
+hangs on the root net as a sink of the balanced tree. The display port's free
+registers, which sit beside the display pads at the east edge, take a branch
+buffer fed from a tap in the same way. The tree builder then builds one tree
+below each gate and branch and one for the ungated registers. Because it
+balances each tree on its own, the clock tree script compares the mean late
+arrival of each gate's registers with that of the ungated registers at the
+slow corner, puts ``sg13g2_buf_4`` cells ahead of an early gate, and delays
+the ungated tree at its root where a gate comes late, until every gate is
+within about one buffer delay. The FIFO word gates take two taps at the ADC
+clock multiplexer, and the ungated ADC registers a root buffer of their own,
+with the capture inverter ahead of it, balanced in the same way.
+
 ==========================================  ===============
 Stage at the slow corner                    Insertion delay
 ==========================================  ===============
@@ -559,7 +627,8 @@ clock gate ``sg13g2_slgcp_1``               0.44 ns
 total, against the limit of 3.5 ns          3.14 ns
 ==========================================  ===============
 
-Skew at the registers must stay within 0.6 ns.
+Skew at the registers must stay within 0.6 ns. The budget holds one gate in
+any clock path, which is why no gate stands behind another.
 
 Clock skew
 ~~~~~~~~~~
@@ -568,10 +637,21 @@ Insertion delay and skew of ``core_clk`` are measured in func mode at the
 slow, typical and fast corners, on the extracted layout and with the 5%
 early and late derates of the functional constraints. The sinks are all
 clock pins that ``core_clk`` reaches in this mode: the ungated registers, the
-registers behind the ``sg13g2_slgcp_1`` clock gates and the ``A_CLK`` pins of
-the eight SRAMs. A falling-edge sink is measured from the falling edge.
+registers behind every ``sg13g2_slgcp_1`` clock gate and the ``A_CLK`` pins
+of the eight SRAMs. A falling-edge sink is measured from the falling edge.
 Registers that ``clock_mux`` moves onto ``core_clk`` in shift mode belong to
-``adc_clk`` and ``ring_clk`` here, and are not sinks.
+``adc_clk`` and ``ring_clk`` here, and are not sinks, and neither are the
+scan lockup latches, which sit in the ADC and ring domains in this mode.
+
+Sign-off reports a figure of its own, ``clock_skew_ns``, which it does not
+judge. It is the widest spread of sink arrivals of any clock in any mode and
+corner, and it counts every clock pin, lockup latches included. On
+release 1.1 it was 0.756 ns in shift mode at the slow corner, between an ADC
+FIFO word (``u_adc_fifo.storage[1][8]``, clocked by ``core_clk`` through the
+ADC clock multiplexer in that mode, at 2.219 ns) and the gate pin of the lockup
+latch ``scan_lockup_2_0`` (2.976 ns). Neither is a functional ``core_clk``
+sink. Release 1.0 had no lockup latches, and its 0.569 ns came from an ADC
+capture register in the same mode.
 
 The insertion delay is the latest late arrival, counted from the
 ``core_clk`` port so that the pad is included. The skew is the latest

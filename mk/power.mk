@@ -4,8 +4,10 @@
 POWER_LAYOUT ?=
 POWER_COMMIT ?=
 IDLE_RUN ?= build/signoff/idle
+POWER_OUTPUT ?= doc/power.rst
+POWER_BEFORE ?= runs/power-02-breakdown.tsv
 
-.PHONY: power-report
+.PHONY: power-report power-report-bad power-breakdown-before
 
 $(OWN_DIR)/pads.tsv: $(OWN_ODB) scripts/power_pads.tcl | $(OWN_DIR)/.dir
 	PADS_ODB=$(OWN_ODB) PADS_FILE=$@ $(OPENROAD) -log $(OWN_DIR)/power_pads.log scripts/power_pads.tcl
@@ -25,13 +27,35 @@ $(OWN_DIR)/ir_restate.tsv: scripts/ir_restate.py FORCE | $(OWN_DIR)/.dir
 	@rm -f $@
 	-python3 scripts/ir_restate.py $(SIGNOFF_RUN)/report.json --table $@
 
-power-report: $(OWN_DIR)/pads.tsv $(OWN_DIR)/tm2_spacing.log $(OWN_DIR)/em_check.tsv $(OWN_DIR)/ir_restate.tsv grid-hotspots
+# The breakdown of the runs comes from power-breakdown, and that of release 1.1 from POWER_BEFORE
+power-report: $(OWN_DIR)/pads.tsv $(OWN_DIR)/tm2_spacing.log $(OWN_DIR)/em_check.tsv $(OWN_DIR)/ir_restate.tsv \
+  grid-hotspots power-breakdown
 	@if [ -z "$(POWER_LAYOUT)" ] || [ -z "$(POWER_COMMIT)" ]; then \
 	  echo "power-report: set POWER_LAYOUT and POWER_COMMIT to the layout run and commit of the sign-off runs"; exit 1; \
 	fi
-	python3 scripts/power_report.py --signoff $(SIGNOFF_RUN) --bist $(BIST_RUN) \
-	  $(if $(wildcard $(IDLE_RUN)/report.json),--idle $(IDLE_RUN)) --own $(OWN_DIR) \
-	  --layout $(POWER_LAYOUT) --commit $(POWER_COMMIT) --output doc/power.rst
+	python3 scripts/power_report.py --signoff $(SIGNOFF_RUN) --bist $(BIST_RUN) --idle $(IDLE_RUN) --own $(OWN_DIR) \
+	  --breakdown $(BREAKDOWN_DIR) --before $(POWER_BEFORE) \
+	  --layout $(POWER_LAYOUT) --commit $(POWER_COMMIT) --output $(POWER_OUTPUT)
+
+# The report must refuse a release-1.1 table whose first core power cannot be read
+power-report-bad:
+	@rm -rf $(BREAKDOWN_DIR)/bad_before && mkdir -p $(BREAKDOWN_DIR)/bad_before
+	awk -F'\t' -v OFS='\t' '$$2 == "group" && $$3 == "Core" && !done { $$9 = "51.1.3"; done = 1 } { print }' \
+	  $(POWER_BEFORE) > $(BREAKDOWN_DIR)/bad_before/before.tsv
+	@python3 scripts/power_report.py --signoff $(SIGNOFF_RUN) --bist $(BIST_RUN) --idle $(IDLE_RUN) --own $(OWN_DIR) \
+	  --breakdown $(BREAKDOWN_DIR) --before $(BREAKDOWN_DIR)/bad_before/before.tsv \
+	  --layout damaged --commit damaged --output $(BREAKDOWN_DIR)/bad_before/power.rst \
+	  > $(BREAKDOWN_DIR)/bad_before/run.log; status=$$?; \
+	cat $(BREAKDOWN_DIR)/bad_before/run.log; \
+	if [ $$status = 0 ]; then \
+	  echo "power-report-bad: the report passed a release-1.1 core power of 51.1.3"; exit 1; \
+	elif ! grep -q "FAIL .*before.tsv line [0-9]* cannot be read" $(BREAKDOWN_DIR)/bad_before/run.log; then \
+	  echo "power-report-bad: the report failed for another reason than the unreadable power"; exit 1; \
+	elif [ -e $(BREAKDOWN_DIR)/bad_before/power.rst ]; then \
+	  echo "power-report-bad: the report was written with an unreadable power"; exit 1; \
+	else \
+	  echo "power-report-bad: the report refused the unreadable release-1.1 power, as it must"; \
+	fi
 
 # Grid hot spots
 
@@ -120,3 +144,21 @@ power-breakdown-bad:
 	else \
 	  echo "power-breakdown-bad: the script rejected the power table without the dsp_clk pad, as it must"; \
 	fi
+
+# Breakdown of release 1.1 for the power report
+# make does not rebuild the release-1.1 runs, so their breakdown is kept in
+# runs/. Give BEFORE_RUNS as the B-pulse, idle and BIST power runs of a clean
+# clone of BEFORE_COMMIT, in that order.
+BEFORE_RUNS ?=
+BEFORE_RELEASE ?= release-1.1
+BEFORE_COMMIT ?= 1bb3e8c
+
+power-breakdown-before:
+	@if [ $(words $(BEFORE_RUNS)) != 3 ]; then \
+	  echo "power-breakdown-before: set BEFORE_RUNS to the B-pulse, idle and BIST runs of $(BEFORE_RELEASE)"; exit 1; \
+	fi
+	@rm -rf $(BREAKDOWN_DIR)/before
+	python3 scripts/power_breakdown.py $(BEFORE_RUNS) $(addprefix --liberty ,$(POWER_LIBERTY)) --output $(BREAKDOWN_DIR)/before
+	python3 scripts/power_report.py --collect $(POWER_BEFORE) --breakdown $(BREAKDOWN_DIR)/before \
+	  --signoff $(word 1,$(BEFORE_RUNS)) --idle $(word 2,$(BEFORE_RUNS)) --bist $(word 3,$(BEFORE_RUNS)) \
+	  --layout $(BEFORE_RELEASE) --commit $(BEFORE_COMMIT)

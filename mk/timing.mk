@@ -39,14 +39,14 @@ corner-timing-bad: $(CORNER_ODB) | $(OWN_DIR)/.dir
 clock-pairs: $(OWN_ODB) | $(OWN_DIR)/.dir
 	PAIRS_ODB=$(OWN_ODB) $(OPENROAD) -log $(OWN_DIR)/clock_pairs.log scripts/clock_pairs.tcl
 
-# The check must reject a copy in which an ADC register feeds a ring register
+# The check must reject a copy in which a ring register feeds an ADC register
 clock-pairs-bad: $(OWN_ODB) | $(OWN_DIR)/.dir
 	DAMAGE=pairs DAMAGE_ODB=$(OWN_ODB) DAMAGE_OUT=$(OWN_DIR)/bad_pairs.odb \
 	  $(OPENROAD) -log $(OWN_DIR)/damage_pairs.log scripts/damage_copy.tcl
 	@if PAIRS_ODB=$(OWN_DIR)/bad_pairs.odb $(OPENROAD) -log $(OWN_DIR)/clock_pairs_bad.log scripts/clock_pairs.tcl; then \
-	  echo "clock-pairs-bad: the check passed an ADC register feeding a ring register"; exit 1; \
-	elif ! grep -q "FAIL adc_clk to ring_clk" $(OWN_DIR)/clock_pairs_bad.log; then \
-	  echo "clock-pairs-bad: the check failed for another reason than the adc_clk to ring_clk path"; exit 1; \
+	  echo "clock-pairs-bad: the check passed a ring register feeding an ADC register"; exit 1; \
+	elif ! grep -q "FAIL ring_clk to adc_clk" $(OWN_DIR)/clock_pairs_bad.log; then \
+	  echo "clock-pairs-bad: the check failed for another reason than the ring_clk to adc_clk path"; exit 1; \
 	else \
-	  echo "clock-pairs-bad: the check rejected the ADC to ring path, as it must"; \
+	  echo "clock-pairs-bad: the check rejected the ring to ADC path, as it must"; \
 	fi

@@ -10,12 +10,12 @@ if {![file exists $odb]} {
 load_stage $odb
 
 # Count the endpoints that each ordered pair of clocks reaches
-# The SDC bounds the crossings between core_clk and each other clock, and
-# sets none between adc_clk and ring_clk because no path joins them. Any
-# such path would be timed as if the two clocks were related, so it fails
-# here.
+# Every path between two clocks must carry the crossing bound of the SDC.
+# The SDC sets none from ring_clk to adc_clk because no path runs that way,
+# so a path there would be timed as if the two clocks were related, and it
+# fails here.
 set clocks {core_clk adc_clk ring_clk}
-set unbounded {{adc_clk ring_clk} {ring_clk adc_clk}}
+set unbounded {{ring_clk adc_clk}}
 set failures 0
 foreach from $clocks {
   if {[llength [get_clocks -quiet $from]] != 1} {

@@ -28,11 +28,11 @@ switch $damage {
     puts "damage_copy: removed $removed macros"
   }
   pairs {
-    # Feed a ring register from an ADC register
-    set source [$block findInst u_core.u_adc_capture.armed]
-    set sink [$block findInst {u_core.u_ring.frame\[0\]}]
+    # Feed an ADC register from a ring register
+    set source [$block findInst {u_core.u_ring.frame\[0\]}]
+    set sink [$block findInst u_core.u_adc_capture.armed]
     if {$source eq "NULL" || $sink eq "NULL"} {
-      error "damage_copy: no u_core.u_adc_capture.armed or u_core.u_ring.frame\[0\] in $::env(DAMAGE_ODB)"
+      error "damage_copy: no u_core.u_ring.frame\[0\] or u_core.u_adc_capture.armed in $::env(DAMAGE_ODB)"
     }
     set data [$sink findITerm D]
     $data disconnect
