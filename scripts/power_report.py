@@ -239,7 +239,7 @@ def read_before(path):
                          r"of a clean clone of commit (\w+)", comments[0] if comments else "")
     if not match:
         raise CannotRun(f"{path} does not begin with the line that names its runs and commit")
-    before = {"release": match[1], "commit": match[2], "path": path, "windows": {}}
+    before = {"release": match[1], "commit": match[2], "windows": {}}
     for comment in comments[1:]:
         found = re.fullmatch(r"(\w+) (\S+): report\.json power_mw ([\d.]+), workload_ns ([\d.]+), (\S+), "
                              r"activity is counted from ([\d.]+) to ([\d.]+) ns.*", comment)
@@ -393,8 +393,8 @@ def main():
             verdict = "pass" if value <= limit else "fail"
             target_rows.append([title, f"{limit:.2f}", source, f"{value:.2f}", tag[key], signed(limit - value),
                                 verdict])
-            say(f"{'ok  ' if verdict == 'pass' else 'FAIL'} {title.lower()} {value:.3f} mW in {tag[key]}, "
-                f"at most {limit:.3f} mW")
+            say(f"{'ok  ' if verdict == 'pass' else 'FAIL'} {title} {value:.4f} mW in {tag[key]}, "
+                f"at most {limit:.4f} mW")
             missed += verdict == "fail"
 
         # Average over a pulse repetition interval

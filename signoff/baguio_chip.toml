@@ -91,8 +91,8 @@ reason = "asynchronous assertion, release through a reset synchronizer in each d
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_adc_fifo.storage"]
-reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+from = ["u_core.u_adc_fifo.gen_word[*].data"]
+reason = "FIFO words, one register per word behind its own clock gate, read only at addresses that the synchronized write pointer has passed"
 
 [[crossing]]
 scheme = "qualified"
