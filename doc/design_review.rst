@@ -18,7 +18,10 @@ resets_ring, bist, triggers, config, test_mode and restarts are testbench runs, 
 also asserts that the display outputs change only at rising edges of
 ``dsp_clk``. Every testbench run was run on the RTL (sign-off bench) and on
 the final netlist of the released layout (sign-off gatesim) in the run
-release-1.1, which also made the layout checks named below.
+release-1.2, which also made the layout checks named below. gates_restart,
+gates_bist_drain and gates_config are runs of the clock gate testbench,
+which sign-off counts for coverage and mutants, and the gate audit runs the
+locked testbench's runs with every unit and word gate replaced by a wire.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +363,9 @@ Mutants
 
 The mutant check of the sign-off run left six survivors of its draw. The table
 gives the test that now catches each, or the reason why no input at the pins
-can show it.
+can show it. The clock gating of release 1.2 changed the draw, and its
+sign-off run left four survivors: ADC ``wr_en`` and the display gap counter
+below, and the two last rows of the table.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +418,21 @@ can show it.
        simulation cannot show a torn word.
      - test_mode (a status read one cycle after the resets) tried it,
        survivor
+   * - ``history_bank``, ``read_pending`` never reset
+     - After a core reset the three read-follow stages may hold ones. The
+       history gate is closed from the reset to the first sweep, so they
+       shift out in its first three open edges, about 190 core cycles before
+       bin 0 reaches the history. The stray read flags pass the tracker and
+       the integrator, but the tracker phase is cleared at bin 0 of the pair-0
+       A pulse, the integrator numbers bins from ``read_first``, and nothing
+       reaches the display outside the last pair, so no input can show it.
+     - resets_core and restarts (a sweep right after each core reset) tried
+       it, survivor
+   * - ``adc_fifo``, the clock of word 15's gate inverted
+     - The word is written at the falling edge of ``adc_clk`` inside the
+       write cycle instead of at the next rising edge. ``wr_data`` changes
+       only at rising edges, so the word takes the same value half a period
+       earlier, and the read side reads it only after the Gray pointer has
+       passed two synchronizer stages, so no input can show it.
+     - adc_fast and adc_slow (the FIFO passes through word 15 in every
+       bearing) tried it, survivor

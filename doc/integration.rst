@@ -14,7 +14,7 @@ design in the Baguio-PC specification. Rules taken from either are cited here
 by section. The pad positions and bond pad centres are listed in the
 Baguio-PC pinout, which is generated from the final layout.
 
-The chip is signed off (run release-1.1). Its remaining limitations are
+The chip is signed off (run release-1.2). Its remaining limitations are
 listed at the end of these notes.
 
 Supplies
@@ -256,7 +256,7 @@ short. The scan flush (``make scan-sim``) drives ``scan_in`` 25 ns and samples
 ``scan_out`` 35 ns after each rising edge, and every chain then shifts exactly
 its listed length. Outside test mode ``scan_out`` is held low.
 
-The chains of run release-1.1 hold 5,913 flops and four lockup latches. A
+The chains of run release-1.2 hold 5,928 flops and four lockup latches. A
 latch (``scan_lockup_CHAIN_N``, ``sg13g2_dllrq_1``) sits where a chain passes
 from one clock root to another between rising-edge flops, gated by the
 launching flop's clock, and adds no shift cycle. The flow writes the full
@@ -273,31 +273,33 @@ Chain  Flops  Latches  First flop (at ``scan_in``)                 Last flop (at
 3      1,479  0        ``u_core.u_integrator.previous_sum[10]``    ``u_core.u_integrator.u_ram3.read_data[31]``
 =====  =====  =======  ==========================================  ============================================
 
-Results of run release-1.1
+Results of run release-1.2
 --------------------------
 
-The figures below come from the signed-off chip of run release-1.1 (commit
-341ea35) on its 2.3935 mm die. Power is the sign-off figure at the typical
+The figures below come from the signed-off chip of run release-1.2 (commit
+67c9299) on its 2.3935 mm die. Power is the sign-off figure at the typical
 corner. The peak is the last B pulse of the workload run, a full four-pair
 bearing under full-scale sea clutter. The Baguio-PC power report gives every
-figure per rail, layer and pad.
+figure per rail, layer and pad, and the breakdown against release 1.1.
 
 ==========================================  ===============================
-Figure                                      Run release-1.1
+Figure                                      Run release-1.2
 ==========================================  ===============================
-Power, last B pulse                         84.2 mW, 28.7 mW of it in the
+Power, last B pulse                         82.3 mW, 28.7 mW of it in the
                                             output pads on the I/O supply
-Power, BIST interval and idle               48.6 mW and 38.2 mW
-Static drop at peak power                   0.448% VDD, 0.482% VSS; 0.560%
-                                            and 0.603% at 1.25 times
+Power, BIST interval and idle               41.7 mW and 18.6 mW
+Idle core power (VDD, no pads or macros)    9.0 mW
+Average power, one sweep per 250 us / 1 ms  32.2 mW / 22.0 mW
+Static drop at peak power                   0.433% VDD, 0.476% VSS; 0.541%
+                                            and 0.595% at 1.25 times
                                             (limit 2%)
-Worst current density at 1.25 times         53.9% of the DC limit at 125 C
-Current per supply pad at 1.25 times        5.5 to 18.3 mA
-Setup slack, slow corner, func and shift    +0.688 ns and +4.524 ns
-Hold slack, every mode and corner           +0.060 ns worst
-Display outputs, hold and setup             +0.43 ns and +4.97 ns worst
-Core clock insertion delay from the pad     2.77 ns slow, 1.26 ns fast
-Scan chain lengths                          1,478, 1,478, 1,478 and 1,479
+Worst current density at 1.25 times         53.5% of the DC limit at 125 C
+Current per supply pad at 1.25 times        5.5 to 17.6 mA
+Setup slack, slow corner, func and shift    +0.470 ns and +3.511 ns
+Hold slack, every mode and corner           +0.045 ns worst
+Display outputs, hold and setup             +0.43 ns and +5.01 ns worst
+Core clock insertion delay from the pad     2.72 ns slow, 1.26 ns fast
+Scan chain lengths                          1,482 flops in each of the four
 ==========================================  ===============================
 
 Hand-off views
@@ -329,7 +331,7 @@ sign-off.
 Limitations and open items
 --------------------------
 
-The whole sign-off of run release-1.1 passed. These limitations remain.
+The whole sign-off of run release-1.2 passed. These limitations remain.
 
 - Only scan shift is timed and flushed. Capture with ``scan_en`` low in test
   mode is not a timed mode, and no test patterns are delivered, because no

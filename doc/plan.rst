@@ -651,7 +651,11 @@ FIFO word (``u_adc_fifo.storage[1][8]``, clocked by ``core_clk`` through the
 ADC clock multiplexer in that mode, at 2.219 ns) and the gate pin of the lockup
 latch ``scan_lockup_2_0`` (2.976 ns). Neither is a functional ``core_clk``
 sink. Release 1.0 had no lockup latches, and its 0.569 ns came from an ADC
-capture register in the same mode.
+capture register in the same mode. On release 1.2 it is 1.573 ns, in shift
+mode at the slow corner, from the display port's ``read_pointer[1]`` to the
+gate pin of the ADC domain's lockup latch ``scan_lockup_0_0``, which sits
+behind the root buffers that balance the ungated ADC registers against the
+FIFO word gates.
 
 The insertion delay is the latest late arrival, counted from the
 ``core_clk`` port so that the pad is included. The skew is the latest
@@ -698,11 +702,11 @@ valid output therefore passes five ``sg13g2_dlygate4sd3_1`` and then an
 leave through the same structure and the data trails by the delay cells.
 The chain is sized at the slow corner, where five cells give about 2.7 ns,
 and still leaves hold margin at the fast one, where they give about 1.1 ns.
-On the released chip (run release-1.1) hold at the display pins is +1.70,
-+0.85 and +0.43 ns at the slow, typical and fast corners, and setup +4.97,
-+6.47 and +7.27 ns. In 6 core cycles two bins arrive and ``dsp_clk`` rises
-three times, so
-``dsp_valid`` is high in two of every three periods, 60 MHz x 2/3 = 40 MS/s.
+On the released chip (run release-1.2) hold at the display pins is +1.69,
++0.85 and +0.43 ns at the slow, typical and fast corners, and setup +5.01,
++6.50 and +7.29 ns. In 6 core cycles two bins arrive and ``dsp_clk`` rises
+three times, so ``dsp_valid`` is high in two of every three periods,
+60 MHz x 2/3 = 40 MS/s.
 
 Ports are driven by ``sg13g2_buf_4`` and outputs load 10 pF, which is above
 the Liberty max_capacitance of all kit output pads (2.1 to 2.6 pF at the slow
@@ -716,15 +720,26 @@ Power
 Peak load is the B pulse under full-scale sea clutter, with the correlator,
 the tracker and all eight macros active. The first estimate was 40 mW. Over
 the last B pulse of the workload run (the window between the testbench's
-``power_from_ns`` and ``power_to_ns``) the released chip (run release-1.1)
-draws 84.2 mW at the typical corner, of which 28.7 mW is in the output pads
-on the 3.3 V I/O supply and 55.5 mW is on VDD, 46.3 mA per rail at 1.2 V and
-57.8 mA at 1.25 times. The margins below are derived from these figures.
+``power_from_ns`` and ``power_to_ns``) the released chip (run release-1.2)
+draws 82.3 mW at the typical corner, of which 28.7 mW is in the output pads
+on the 3.3 V I/O supply and 53.6 mW is on VDD, 44.7 mA per rail at 1.2 V and
+55.8 mA at 1.25 times. The margins below are derived from these figures.
 The Baguio-PC power report gives every figure with its run.
+
+Between bearings the clocks of the data path units stop (section Clock
+gates). Release 1.1 drew 28.3 mW of core power there (VDD without pads and
+macros, run record power-02), almost all of it in the clock network and the
+registers' clock pins, and release 1.2 must draw at most half of that,
+14.2 mW, with B-pulse and BIST power no higher than release 1.1's. The
+released chip draws 9.0 mW of core power and 18.6 mW in all when idle. The
+radar's pulse repetition interval is several times the 53 us of a sweep, so
+the average power lies close to the idle figure: with one sweep in every
+interval it is 32.2 mW at 250 us and 22.0 mW at 1 ms, against 48.0 and
+40.6 mW for release 1.1.
 
 The static drop limit is 2% per rail at 1.25 times peak power, which is 1.6%
 (19.2 mV) at the peak workload's power. Over the last B pulse the drop is
-0.448% on VDD and 0.482% on VSS, so 0.560% and 0.603% at 1.25 times.
+0.448% on VDD and 0.476% on VSS, so 0.541% and 0.595% at 1.25 times.
 
 Current density in every power wire and via must stay under 70% of the DC
 limit at 125 C at 1.25 times the currents. The technology LEF's
@@ -745,26 +760,27 @@ usually given for aluminium interconnect (n from 1 to 2, E\ :sub:`a` from
 table. The restatement assumes the failure criterion and lifetime of the
 table, a wire temperature equal to the 125 C junction limit with no
 self-heating on top, and the same exponent for every layer and via. At
-1.25 times the peak currents the worst place is the VSS rail at
-(1615.5, 635.04) in the integration block, judged on the 0.26 um pin finger
-of ``_48464_`` (``sg13g2_nor4_1``) beside a via stack, at 53.9% of the
-125 C limit (26.9% of the table). It was 86.3% (43.1%) on release-1.0,
-whose TopMetal1 straps were twice as far apart (run record grid-01).
+1.25 times the peak currents the worst place is a VSS Metal1 rail at
+(1604.83, 567) in the integration block, at 45.9% of the 125 C limit
+(22.9% of the table). It was 86.3% (43.1%) on release-1.0, whose TopMetal1
+straps were twice as far apart (run record grid-01).
 
 The current reaches the core through six pads per rail, each strapped from
 its own pin into its ring. Over the last B pulse, counting both rails, the
-west pair carries 17.3 mA, the three north pairs 34.0 mA together, the south
-pair 28.6 mA and the east pair 12.8 mA of the 92.5 mA (the power report
+west pair carries 15.8 mA, the three north pairs 33.5 mA together, the south
+pair 27.5 mA and the east pair 12.5 mA of the 89.4 mA (the power report
 gives each pad at 1.25 times). The
 kit's I/O library gives no current rating for ``sg13g2_IOPadVdd`` or
 ``sg13g2_IOPadVss``.
 
-During BIST the datapath is stopped, so the chip draws less than in a B
-pulse, 48.6 mW over the first BIST interval of the bist run. The macros
-take 10.3 mW of it, about 1.29 mW each with the kit's typical SRAM Liberty
-model, so that figure is an estimate. The current-density check of the macro
-supply connections also uses the currents of this interval, whose worst
-place is at 37.7% of the 125 C limit. At 1.29 mW x 1.25 / 1.2 V =
+During BIST the datapath is stopped and its gates closed, except those of
+the memories, their read registers, the tracker and the BIST engine, so the
+chip draws less than in a B pulse, 41.7 mW over the first BIST interval of
+the bist run. The macros take 10.3 mW of it, about 1.29 mW each with the
+kit's typical SRAM Liberty model, so that figure is an estimate. The
+current-density check of the macro supply connections also uses the
+currents of this interval, whose worst place, a VDD Metal1 rail beside the
+history macros, is at 53.5% of the 125 C limit. At 1.29 mW x 1.25 / 1.2 V =
 1.34 mA per net, a macro needs at least 10 Via4 cuts on each net at 125 C
 (5 at 105 C). The current-density check judges every Via4 array of the macro
 straps.

@@ -4,8 +4,9 @@ Baguio-PC runs
 Each run that decided something has a record beside this file. The records
 outline-01, display-hold-01, electrical-01, clocks-01, fill-01, power-01 and
 eco-01 each follow one class of the open items of route-01 through its
-cause, fix and figures, and grid-01 the current density at 125 C and the
-supply pad straps of release 1.1. Slacks are at
+cause, fix and figures, grid-01 the current density at 125 C and the
+supply pad straps of release 1.1, power-02 where the power of release 1.1
+goes, and clocks-02 the clock tree for the 26 gates of release 1.2. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
 Area is placed standard-cell area without fill, and cells are the logic
 cells of synthesis. A dash means that the run did not reach or measure the
@@ -104,3 +105,43 @@ figure. From route-02 on the figures are sign-off's.
      - 0
      - 842,889
      - 42,595
+   * - power-02
+     - 1bb3e8c
+     - final layout of release 1.1 rebuilt, sign-off power in three windows
+     - +0.688
+     - 0.000
+     - +0.060
+     - 0
+     - -
+     - 842,889
+     - 42,595
+   * - clocks-02
+     - a62ef44
+     - clock tree, four versions of the script (flow figures of the last)
+     - +0.678
+     - 0.000
+     - +0.040
+     - -
+     - -
+     - 840,882
+     - 42,272
+   * - release-1.2 (first clone)
+     - ac2f0e4
+     - GDS from a fresh clone, whole sign-off: SIGNOFF FAIL (electrical, crossings)
+     - +0.448
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 845,949
+     - 42,272
+   * - release-1.2
+     - 67c9299
+     - GDS from a fresh clone, whole sign-off: SIGNOFF PASS
+     - +0.470
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 846,062
+     - 42,272
