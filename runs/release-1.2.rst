@@ -32,8 +32,17 @@ views in 4:
    own-checks: 6 passed
    signoff: SIGNOFF PASS, and every own check passed
 
-The record was committed as 87d9e0a. The release bars and a plain
-``make signoff`` from a fresh clone of that commit are given at the end.
+The record was committed as 87d9e0a. The release bars then ran with ``make
+signoff-release`` on the same build, from the clone moved to 87d9e0a
+(17:25 to 17:43):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A plain ``make signoff`` from a fresh clone of 87d9e0a is given at the end.
 
 Two earlier clones did not reach a release:
 
@@ -147,6 +156,26 @@ slow corner and the own check reads 0.552 ns, both within 0.6 ns. The
 earliest is the display port's branch, which the clock tree script balanced
 with placement parasitics and which is 0.25 ns ahead of the mean on the
 extracted layout.
+
+Clock gate enables
+------------------
+
+Sign-off lists no clock-gating item of its own: the enable pin of each
+``sg13g2_slgcp_1`` is a setup and hold endpoint of the cell's Liberty, inside
+sign-off's setup and hold figures, which pass. Timed on their own in one
+session with sign-off's three SPEF files, mode ``func``, the 26 enable pins
+give:
+
+.. code-block:: text
+
+   gating: slow max u_core.u_display.u_cg_display.u_icg/GATE slack 4.62
+   gating: slow max u_core.u_adc_fifo.gen_word[11].u_cg_word.u_icg/GATE slack 20.46
+   gating: fast min u_core.u_mbist.u_cg_mbist.u_icg/GATE slack 0.49
+   gating: fast min u_core.u_adc_fifo.gen_word[13].u_cg_word.u_icg/GATE slack 0.68
+
+Shift mode holds ``test_mode`` at 1, which opens every gate through its
+``SCE`` pin, so the enables do not switch there. This session was run by
+hand and is not a make target.
 
 Crossings
 ---------

@@ -11,56 +11,80 @@ and 71 pads on a 2.3935 mm square die.
 
 ![Routed chip](doc/figures/baguio_routed.png)
 
-The picture shows the routed chip of run release-1.1 before fill: the pad
+The picture shows the routed chip of run release-1.2 before fill: the pad
 ring with the supply pads strapped to the core ring, the range history
 macros (north-east) and integration macros (south-east) around their 110 um
 channels, the correlator in the west, and the TopMetal power grid.
 
 ## Status
 
-The chip is **signed off** as release 1.1: the whole `signoff run` ends in
+The chip is **signed off** as release 1.2: the whole `signoff run` ends in
 `SIGNOFF PASS` (29 checks passed, the lock included; the record was
 written by that run), and every own check, the scan flush and the four-state
 simulation of the final netlist pass. It was built from a fresh clone of
-commit 341ea35 with an empty build folder, by `make signoff
-SIGNOFF_FLAGS=--record` in one command (1 h 45 min at 8 threads, GDS in
-44 minutes), and `runs/signoff.csv` holds its recorded figures. The release bars
+commit 67c9299 with an empty build folder, by `make signoff
+SIGNOFF_FLAGS=--record` in one command (1 h 33 min at 8 threads, GDS in
+47 minutes), and
+`runs/signoff.csv` holds its recorded figures. The release bars
 (`make signoff-release`, a run of their own on the same build, from the
-checkout that holds the record) also end in `SIGNOFF PASS`, with 30 checks
-passed, the lock and the record included.
-The RTL is frozen at 2426219. Release 1.1 changes the power grid and the
-scan chains: every supply pad is strapped from its own pin to its ring, the
-TopMetal1 straps are twice as close, and the chains carry lockup latches
-(run records grid-01 and release-1.1). All figures below come from run
-release-1.1 (commit 341ea35); the commits after it change no part of the
+checkout that holds the record, commit 87d9e0a) also end in `SIGNOFF PASS`,
+with 30 checks passed, the lock and the record included. The testbench (`tb/baguio_tb.sv`
+and `tests/cases/`) is locked and passes unchanged on the RTL and on the
+final netlist.
+
+Release 1.2 gates the clock of every data path unit between sweeps, and of
+each ADC FIFO word, under the RTL freeze, for idle power: 26 clock gates,
+each fed from a clock trunk tap and balanced against the ungated registers
+(specification, sections Clock gates and Clock trunk; run records power-02
+and clocks-02). The function is cycle-exact. All figures below come from run
+release-1.2 (commit 67c9299); the commits after it change no part of the
 chip.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
+| Idle core power (VDD, without pads and macros) | 14.2 mW, half of release 1.1's 28.3 mW | 9.03 mW (release 1.1: 28.31 mW) | power report |
+| Chip power, last B pulse / BIST / idle | no higher than release 1.1 (84.20 / 48.62 mW) | 82.28 / 41.74 / 18.61 mW | signoff power |
+| Average chip power, one sweep per pulse repetition interval of 250 us / 1 ms | - | 32.15 / 21.99 mW (release 1.1: 47.98 / 40.64 mW) | power report |
 | Throughput over a full bearing | 40.0 MS/s | 40.0 MS/s | signoff bench |
 | Testbench runs on RTL and on the final netlist | all pass | 11 of 11, 4 starts each on the netlist, BIST on all 8 macros included | signoff bench, gatesim |
-| Mutants caught, all / control | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20) | signoff mutants |
-| RTL line and branch coverage | 90% | 99.76% and 99.68% | signoff coverage |
+| Mutants caught, all / control (locked testbench alone) | 85% / 70% | 90.0% (27 of 30) / 95.0% (19 of 20) | signoff mutants |
+| RTL line and branch coverage | 90% | 99.76% and 99.69% | signoff coverage |
 | Die area | 5.722 to 5.736 mm2 | 5.729 mm2 (2,393.5 um square) | signoff goals |
-| Core utilization | 52% at freeze | 52.3% (frozen outline held) | utilization |
-| Setup slack, func, slow / typ / fast | 0 ns | +0.688 / +3.641 / +5.267 ns | signoff slack |
-| Setup slack, shift, slow | 0 ns | +4.524 ns | signoff slack |
-| Hold slack, func and shift, worst corner (fast) | 0 ns | +0.060 ns | signoff slack |
-| Display output hold, slow / typ / fast | 0 ns | +1.705 / +0.854 / +0.429 ns | signoff slack |
-| Display output setup, slow / typ / fast | 0 ns | +4.973 / +6.473 / +7.267 ns | signoff slack |
-| Core clock insertion delay from the pad | 3.5 ns | 2.77 ns slow, 1.80 typ, 1.26 fast | clock-latency |
-| Core clock skew, every functional sink | 0.6 ns | 0.37 ns slow, 0.27 typ, 0.24 fast | clock-latency |
-| ADC capture registers off the mean arrival | 0.75 ns | 0.474 ns slow, 0.295 typ, 0.185 fast | signoff clocks |
-| Clock pin slew at typical | 150 ps | 35 ps | signoff clocks |
+| Core utilization | 52% at freeze | 52.4% (frozen outline held) | utilization |
+| Setup slack, func, slow / typ / fast | 0 ns | +0.470 / +3.571 / +5.210 ns | signoff slack |
+| Setup slack, shift, slow | 0 ns | +3.511 ns | signoff slack |
+| Hold slack, func and shift, worst corner (fast) | 0 ns | +0.045 ns | signoff slack |
+| Display output hold, slow / typ / fast | 0 ns | +1.690 / +0.848 / +0.429 ns | signoff slack |
+| Display output setup, slow / typ / fast | 0 ns | +5.011 / +6.500 / +7.289 ns | signoff slack |
+| Core clock insertion delay from the pad | 3.5 ns | 2.72 ns slow, 1.80 typ, 1.26 fast | clock-latency |
+| Core clock skew, every functional sink, gated or not | 0.6 ns | 0.55 ns slow, 0.39 typ, 0.29 fast (own check); 0.526, 0.375, 0.276 ns by sign-off's arrivals in mode func | clock-latency, signoff timing |
+| ADC capture registers off the mean arrival | 0.75 ns | 0.304 ns slow, 0.185 typ, 0.111 fast | signoff clocks |
+| Clock pin slew at typical | 150 ps | 58 ps | signoff clocks |
 | Electrical (slew, capacitance, fanout) | kit and SDC limits | no pin over, both modes, every corner | signoff electrical |
-| Power, last B pulse / BIST / idle | - | 84.2 / 48.6 / 38.2 mW | signoff power |
-| Static IR drop at 1.25 x peak, VDD / VSS | 2% | 0.560% / 0.603% | ir-restate |
-| Supply current density at 1.25 x, every power wire and via, B pulse and BIST | 70% of the DC limit at 125 C | 53.9% of the 125 C limit worst (VSS Metal1, B pulse), 26.9% of the 105 C table | em-check |
-| Supply pads strapped to the core ring | all 12 | 12, currents 5.5 to 18.3 mA per pad at 1.25 x | power report |
+| Static IR drop at 1.25 x peak, VDD / VSS | 2% | 0.541% / 0.595% | ir-restate |
+| Supply current density at 1.25 x, every power wire and via, B pulse and BIST | 70% of the DC limit at 125 C | 53.5% of the 125 C limit worst (VDD Metal1, BIST), 45.9% in the B pulse | em-check |
 | TopMetal2 spacing beside wide lines | 5 um | 5.00 um closest | tm2-spacing |
 | Routing, LVS, antennas, DRC with density | clean | clean; no signal on TopMetal1 or TopMetal2 | signoff routing, lvs, antenna, drc |
-| Scan chains | 4, flushed on the final netlist | 1,478, 1,478, 1,478, 1,479 flops with 1, 2, 1 and 0 lockup latches, all pass | scan-sim |
-| Unknown outputs after reset | none | none on RTL and final netlist | xcheck |
+| Clock crossings | every path between clocks bounded | 5, 64, 53, 172 and 1 endpoints, each under set_max_delay; none from ring_clk to adc_clk | clock-pairs, signoff crossings |
+| Scan chains | 4, flushed on the final netlist | 1,482 flops each, with 2, 1, 1 and 0 lockup latches, all pass | scan-sim |
+| Unknown outputs after reset, every gate closed | none | none on RTL and final netlist | xcheck |
+| Registers behind a closed gate | no change | none in the 11 locked runs | gate-audit |
+| Clock gate enables, setup / hold, worst corner | 0 ns | +4.62 ns (slow) / +0.49 ns (fast) | flow timing with sign-off's parasitics |
+
+Two skew figures are reported. The own check (`scripts/clock_latency.tcl`)
+measures every clock pin that `core_clk` reaches in mode `func`: the
+ungated registers, the registers behind every clock gate and the eight
+SRAM clock pins. The ADC and ring registers, which reach `core_clk` only in
+shift mode, and the scan lockup latches are not its sinks. Sign-off's
+`clock_skew_ns`, which no limit judges, is the widest spread of any clock in
+any mode and corner over every clock pin. On release 1.1 it was 0.756 ns, in
+shift mode at the slow corner, between an ADC FIFO word and the gate pin of
+the lockup latch `scan_lockup_2_0`, neither of them a functional `core_clk`
+sink. On release 1.2 it is 1.573 ns, again in shift mode at the slow
+corner, between the display port's `read_pointer[1]` (a functional sink, the
+earliest) and the gate pin of `scan_lockup_0_0`, the ADC domain's lockup
+latch, which now sits behind the root buffers that balance the ungated ADC
+registers against the FIFO word gates (run record release-1.2).
 
 The current-density target is judged against the kit's 105 C table restated
 at 125 C by Black's equation (n = 2, Ea = 0.9 eV), a factor of 0.500, as the
@@ -68,29 +92,37 @@ specification's section Power derives. Sign-off itself does not judge
 current density; `scripts/em_check.py` does, and it fails on the release-1.0
 currents (86.3% of the 125 C limit).
 
-Closed: the specification, interface and review table; the bit-exact model; the
-RTL (frozen); the testbench with directed tests for every mutant that an
-input can reach; the constraints of both modes; the flow from RTL to a filled,
-sealed GDS on the frozen 2,393.5 um outline, with supply pad straps, lockup
-latches, a scripted routed ECO and per-corner timing that matches sign-off;
-the whole sign-off; the power report, pinout, integration notes and hand-off
-views.
+Closed: the specification, interface and review table; the bit-exact model;
+the RTL (frozen, with the clock gating of release 1.2); the locked testbench,
+a second testbench for the clock gates and the gate audit; the constraints of
+both modes, with every path between clocks bounded; the flow from RTL to a
+filled, sealed GDS on the frozen 2,393.5 um outline, with a gated clock tree
+fed from trunk taps, supply pad straps, lockup latches, a scripted routed
+ECO and per-corner timing that matches sign-off; the whole sign-off; the
+power report with the breakdown before and after gating, pinout,
+integration notes and hand-off views.
 
 Open: these are written down and not closed.
 
+- The own skew check reads 0.552 ns at the slow corner against 0.6 ns. The
+  clock tree script balances the gated branches with placement parasitics,
+  and on the routed chip the display port's branch comes 0.25 ns ahead of
+  the core clock's mean (run records clocks-02 and release-1.2).
+- Sign-off's unjudged `clock_skew_ns` is 1.573 ns, set by a lockup latch in
+  shift mode; it is not within 0.6 ns, and no functional sink sets it.
 - The 125 C current limit is the project's restatement of the kit's 105 C
   table, since the kit gives none for SG13G2 at 125 C. Its assumptions are in
   the specification's section Power.
 - Scan capture is not timed, and no test patterns are delivered, because no
   test pattern generator is installed on the build machine.
-- Three mutants (ADC `wr_en`, the display gap counter, the `ring_cdc` request
-  compare) survive because no input at the pins can show them. The review
-  table gives each argument and the test that tried.
+- Four mutants of sign-off's draw survive the locked testbench (ADC `wr_en`,
+  the display gap counter, the history `read_pending` reset, and the clock
+  of FIFO word 15's gate); the review table gives each argument.
 - The kit's I/O documentation gives no current rating for the supply pads,
   so the pad currents in the power report are compared with none.
-- Signoff's power and drop checks need a routed database, so the grid
-  candidates of grid-01 were judged by the flow's own estimate at global
-  route and only the chosen grid by sign-off.
+- The clock gate testbench's window checks use the ring-to-core lag measured
+  on the RTL (271 ns), and its failure on a short drain was shown once by
+  hand, with no make target.
 
 ## Tools
 
@@ -106,18 +138,20 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement and pinout check and its failing case, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, each with its failing case |
+| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement and pinout check and its failing case, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, the gate audit and the clock pair check on the placed chip, each with its failing case |
 | `make` | The flow to the routed GDS with seal ring and fill |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `stitch`, `place`, `cts`, `global_route`, `route`, `eco`, `final`, `gds` | One stage and the stages before it |
 | `make signoff` | From a clean checkout: the chip to GDS, the whole `signoff run`, the BIST and idle power runs, the own checks, the scan flush and four-state simulation of the final netlist, and the views. It fails unless sign-off passes and every step passes. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. The tool takes `--record` and `--release` only in separate runs |
 | `make signoff-release` | The release bars, a sign-off run of its own on the build that `make signoff` left, from the checkout that holds the committed `runs/signoff.csv` |
 | `make views` | Hand-off views in `build/views/`: GDS with seal ring and fill, LEF abstract, Liberty and SPEF for each corner, final netlist with and without supply pins, SDC of both modes |
-| `make own-checks` | Insertion delay and skew, the frozen outline and utilization, TopMetal2 spacing, current density and IR drop per rail at 1.25 times, on the final database and the sign-off runs |
+| `make own-checks` | Insertion delay and skew, the frozen outline and utilization, TopMetal2 spacing, current density and IR drop per rail at 1.25 times, and the paths between clocks (`clock-pairs`), on the final database and the sign-off runs |
+| `make gate-audit` | The locked testbench's runs on the RTL with every unit and FIFO word gate replaced by a wire, failing if any register behind a gate changes at an edge at which the gate was closed |
+| `make power-breakdown`, `make power-breakdown-before BEFORE_RUNS=...` | Power of each sign-off window by unit, by group and by clock tree level; the second regenerates the committed release-1.1 table |
 | `make grid-estimate` | The flow's grid analysis of a database before detailed routing (default `8_grt.odb`) with a sign-off run's instance powers, judged by the current-density check |
 | `make grid-hotspots` | The worst Metal1 segments, the current of each supply pad and the pad-ring bus density of the sign-off grid analyses |
 | `make corner-timing` | The flow's timing of each mode at each corner in a session of its own, display port and ADC capture clocks included |
 | `make pinout PINOUT_RUN=...`, `make power-report POWER_LAYOUT=... POWER_COMMIT=...` | Regenerate `doc/pinout.rst` and `doc/power.rst` from the final database and the sign-off runs |
-| `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make cases`, `make gating-cases` | Regenerate `tests/cases/` and the clock gate testbench's `tests/gating/` from the reference model |
 | `make picture`, `make routed-picture` | Redraw the placed and the routed pictures in `doc/figures/` |
 
 Each stage writes a checkpoint under `build/baguio/` and reruns only when the
@@ -132,7 +166,7 @@ the same count, and a different count rebuilds from the floorplan.
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table (`design_review.rst`), power report (`power.rst`), pinout (`pinout.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `baguio` is the pad ring, `baguio_core` the core |
 | `model/` | Bit-exact reference model and the case generator |
-| `tb/`, `tests/` | Top-level testbench, generated cases, scan and four-state testbenches |
+| `tb/`, `tests/` | Top-level testbench (locked), generated cases, the clock gate testbench, scan and four-state testbenches |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, the floorplan and placement checks, and the per-corner timing |
 | `mk/` | Make fragments of the fill, views, pinout, power report and per-corner timing |
