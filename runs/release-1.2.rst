@@ -42,7 +42,21 @@ signoff-release`` on the same build, from the clone moved to 87d9e0a
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-A plain ``make signoff`` from a fresh clone of 87d9e0a is given at the end.
+A plain ``make signoff`` then ran from a fresh clone of commit 87d9e0a,
+which holds the record, beside the lock, with an empty build folder, at 8
+threads (17:20 to 18:58, with the other runs above sharing the machine): the
+GDS by 18:06, the whole sign-off by 18:46, with the same flow figures as the
+release run (setup +0.470 ns, hold +0.045 ns). It compared the record and
+passed:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own-checks: 6 passed
+   scan_shift_sim: PASS all 4 chains shift exactly their reported length (73 s)
+   xcheck_sim: PASS no control output unknown after reset on the netlist build/baguio/final.v (17 s)
+   signoff: SIGNOFF PASS, and every own check passed
 
 Two earlier clones did not reach a release:
 

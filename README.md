@@ -28,7 +28,9 @@ SIGNOFF_FLAGS=--record` in one command (1 h 33 min at 8 threads, GDS in
 `runs/signoff.csv` holds its recorded figures. The release bars
 (`make signoff-release`, a run of their own on the same build, from the
 checkout that holds the record, commit 87d9e0a) also end in `SIGNOFF PASS`,
-with 30 checks passed, the lock and the record included. The testbench (`tb/baguio_tb.sv`
+with 30 checks passed, the lock and the record included. A plain `make signoff` from a
+fresh clone of 87d9e0a then passed as well: `SIGNOFF PASS` with 30 checks,
+the record compared (21 of 21), and every own check passed. The testbench (`tb/baguio_tb.sv`
 and `tests/cases/`) is locked and passes unchanged on the RTL and on the
 final netlist.
 
