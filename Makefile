@@ -70,6 +70,9 @@ $(STAMPS)/%.sha: FORCE
 $(STAMPS)/pdn.sha: FORCE
 	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pad_straps.tcl $(COMMON) $(SDC_FUNC)
 
+$(STAMPS)/global_place.sha: FORCE
+	@$(STAMP) $@ "$(FLOW_SETTINGS)" $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/spares.tcl $(COMMON) $(SDC_FUNC)
+
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sha | $(BUILD_DIR)/reports/.dir
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, give design.json or RTL_FILES"; exit 1; }
 	$(YOSYS) -l $(BUILD_DIR)/logs/synth.log -c $(FLOW_DIR)/synth.tcl
@@ -150,11 +153,12 @@ $(BUILD_DIR)/final_sealed.gds: $(BUILD_DIR)/final.odb $(STAMPS)/gds.sha
 	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd input=$(BUILD_DIR)/final_cells.gds \
 	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$@
 
-# Picture of the routed chip, without fill
+# Picture of the routed chip, without fill, with the spare clusters marked
 .PHONY: routed-picture
 routed-picture: $(BUILD_DIR)/final_sealed.gds
 	klayout -zz -r $(FLOW_DIR)/picture.py -rd gds=$(BUILD_DIR)/final_sealed.gds \
-	  -rd layers=$(KIT_KLAYOUT)/tech/sg13g2.lyp -rd output=doc/figures/$(DESIGN)_routed.png
+	  -rd layers=$(KIT_KLAYOUT)/tech/sg13g2.lyp -rd marks=$(BUILD_DIR)/reports/spare_cells.tsv \
+	  -rd output=doc/figures/$(DESIGN)_routed.png
 
 check-place: $(BUILD_DIR)/4_global_place.odb $(FLOW_DIR)/check_place.tcl $(COMMON)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/check_place.log $(FLOW_DIR)/check_place.tcl
@@ -240,9 +244,9 @@ signoff-release:
 
 # Continuous integration
 ci: verify place check-place check-place-bad check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad \
-  gate-audit gate-audit-bad
+  gate-audit gate-audit-bad gating-bench gating-bench-bad
 	$(MAKE) --no-print-directory clock-pairs clock-pairs-bad OWN_ODB=$(BUILD_DIR)/6_place.odb
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -306,8 +310,8 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 .PHONY: own-checks clock-latency clock-latency-bad utilization utilization-bad tm2-spacing tm2-spacing-bad \
 	em-check em-check-bad ir-restate ir-restate-bad
 
-own-checks: clock-latency utilization tm2-spacing em-check ir-restate clock-pairs
-	@echo "own-checks: 6 passed"
+own-checks: clock-latency utilization tm2-spacing em-check ir-restate clock-pairs spare-audit gate-slack capture-paths
+	@echo "own-checks: 9 passed"
 
 $(OWN_DIR)/.dir:
 	mkdir -p $(OWN_DIR)

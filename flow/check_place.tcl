@@ -42,13 +42,26 @@ foreach clock [all_clocks] {
     }
   }
 }
+# Drop the spare flops, which get their clock in the clock-tree stage
 set kept {}
+set spare_pins 0
 foreach line [split $messages \n] {
   if {[string trim $line] in $forwarded} {
     puts "check_place: forwarded clock port [string trim $line] is not a data endpoint"
     continue
   }
+  if {[regexp {^\s*spare_[0-9]+_[0-9]+_ff_[0-9]+/CLK$} $line]} {
+    incr spare_pins
+    continue
+  }
   lappend kept $line
+}
+if {$spare_pins > 0} {
+  puts "check_place: $spare_pins spare flop clock pins wait for the clock tree"
+  set index [lsearch -regexp $kept "There are $spare_pins unclocked register/latch pins"]
+  if {$index >= 0} {
+    set kept [lreplace $kept $index $index]
+  }
 }
 if {[llength $kept] == 1 && [string match "*unconstrained endpoint*" [lindex $kept 0]]} {
   set kept {}

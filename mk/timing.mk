@@ -50,3 +50,30 @@ clock-pairs-bad: $(OWN_ODB) | $(OWN_DIR)/.dir
 	else \
 	  echo "clock-pairs-bad: the check rejected the ring to ADC path, as it must"; \
 	fi
+
+# Capture paths in shift mode
+# Test mode joins the ADC and ring roots to core_clk, and the shift mode times
+# the functional paths between them into D pins: setup at the slow corner,
+# hold at the fast one.
+CAPTURE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+.PHONY: capture-paths capture-paths-bad
+
+capture-paths: $(OWN_ODB) | $(OWN_DIR)/.dir
+	@failed=0; for corner in $(CAPTURE_CORNERS); do \
+	  CAPTURE_ODB=$(OWN_ODB) CAPTURE_CORNER=$$corner CAPTURE_PARASITICS=$(CLOCK_PARASITICS) CAPTURE_SDC=$(SDC_SHIFT) \
+	    $(OPENROAD) -log $(OWN_DIR)/capture_paths_$$corner.log scripts/capture_paths.tcl > /dev/null || failed=1; \
+	  grep -h "^capture_paths: " $(OWN_DIR)/capture_paths_$$corner.log; \
+	done; exit $$failed
+
+# The report must fail on shift constraints with a 0.5 ns clock
+capture-paths-bad: $(OWN_ODB) | $(OWN_DIR)/.dir
+	sed -E 's/^create_clock -name core_clk -period [0-9.]+/create_clock -name core_clk -period 0.5/' $(SDC_SHIFT) > $(OWN_DIR)/bad_shift.sdc
+	@grep -q "period 0.5 " $(OWN_DIR)/bad_shift.sdc || { echo "capture-paths-bad: no core_clk period to change"; exit 1; }
+	@if CAPTURE_ODB=$(OWN_ODB) CAPTURE_CORNER=slow_1p08V_125C CAPTURE_PARASITICS=$(CLOCK_PARASITICS) CAPTURE_SDC=$(OWN_DIR)/bad_shift.sdc \
+	  $(OPENROAD) -log $(OWN_DIR)/capture_paths_bad.log scripts/capture_paths.tcl > /dev/null; then \
+	  echo "capture-paths-bad: the report passed a 0.5 ns shift clock"; exit 1; \
+	elif ! grep -q "FAIL negative slack from adc to core" $(OWN_DIR)/capture_paths_bad.log; then \
+	  echo "capture-paths-bad: the report failed for another reason than the ADC to core setup"; exit 1; \
+	else \
+	  echo "capture-paths-bad: the report failed on the 0.5 ns shift clock, as it must"; \
+	fi

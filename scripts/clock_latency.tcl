@@ -7,6 +7,7 @@ set sdc_files $::env(SDC_FUNC)
 set clock_name core_clk
 set latency_limit 3.5
 set skew_limit 0.6
+set skew_goal 0.45
 set failures 0
 
 proc fail {message} {
@@ -44,6 +45,26 @@ if {![file exists $odb]} {
 }
 puts "clock_latency: $corner reading $odb"
 read_db $odb
+
+# Open the spare gates
+# Their enables are tied low, and the timer carries the tie cell's constant
+# through the gate, so the spare flops would have no clock. The GATE pins are
+# taken off their tie nets in this session only.
+set spare_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_gate [$inst getName]]} {
+    set pin [$inst findITerm GATE]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      give_up "spare gate [$inst getName] has no net on GATE"
+    }
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $pin disconnect
+    incr spare_gates
+  }
+}
+puts "clock_latency: $corner $spare_gates spare gates opened for timing"
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc
@@ -86,12 +107,14 @@ if {$parasitics eq "placement"} {
 # The database escapes the brackets of bus bits, which the timer does not.
 set block [ord::get_db_block]
 set gated {}
+set spare {}
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     continue
   }
   incr gates
+  set behind [expr {[string match spare_*_gate [$inst getName]] ? "spare" : "gated"}]
   set front [list [[$inst findITerm GCLK] getNet]]
   while {[llength $front] > 0} {
     set next {}
@@ -107,14 +130,14 @@ foreach inst [$block getInsts] {
             lappend next $output
           }
         } else {
-          dict set gated [string map {\\ {}} [$sink getName]]/[[$iterm getMTerm] getName] 1
+          dict set $behind [string map {\\ {}} [$sink getName]]/[[$iterm getMTerm] getName] 1
         }
       }
     }
     set front $next
   }
 }
-puts "clock_latency: $corner $gates clock gates with [dict size $gated] pins behind them"
+puts "clock_latency: $corner $gates clock gates with [dict size $gated] pins behind them, [dict size $spare] behind spare gates"
 
 # Collect the clock pins of the core clock
 # Clock muxes hand some registers over to adc_clk or ring_clk in this mode,
@@ -139,7 +162,7 @@ set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
 foreach macro $macros {
   lappend candidates [get_pins -of_objects $macro -filter "name == A_CLK"]
 }
-set kinds {ungated gated macro}
+set kinds {ungated gated spare macro}
 foreach kind $kinds {
   set sinks($kind) {}
 }
@@ -152,12 +175,17 @@ foreach pin $candidates {
     lappend sinks(macro) $pin
   } elseif {[dict exists $gated $name]} {
     lappend sinks(gated) $pin
+  } elseif {[dict exists $spare $name]} {
+    lappend sinks(spare) $pin
   } else {
     lappend sinks(ungated) $pin
   }
 }
-puts [format "clock_latency: %s clock pins on %s: %d ungated, %d gated, %d SRAM, %s" $corner $clock_name \
-  [llength $sinks(ungated)] [llength $sinks(gated)] [llength $sinks(macro)] $basis]
+puts [format "clock_latency: %s clock pins on %s: %d ungated, %d gated, %d spare, %d SRAM, %s" $corner $clock_name \
+  [llength $sinks(ungated)] [llength $sinks(gated)] [llength $sinks(spare)] [llength $sinks(macro)] $basis]
+if {[llength $sinks(spare)] != [dict size $spare]} {
+  fail "[llength $sinks(spare)] of [dict size $spare] spare flop clock pins are clocked by $clock_name"
+}
 if {[llength $sinks(gated)] == 0 && $gates > 0} {
   fail "no register behind the $gates clock gates is clocked by $clock_name"
 }
@@ -241,6 +269,8 @@ if {$skew > $skew_limit} {
 } else {
   pass $text
 }
+puts [format "clock_latency: %s skew goal of release 1.3 %.2f ns %s" $corner $skew_goal \
+  [expr {$skew <= $skew_goal ? "met" : "missed"}]]
 
 # Check clock-path slew where the constraints limit it
 set slew_limit ""
