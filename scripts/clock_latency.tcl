@@ -124,6 +124,9 @@ foreach inst [$block getInsts] {
           continue
         }
         set sink [$iterm getInst]
+        if {[string match sg13g2_slgcp_* [[$sink getMaster] getName]]} {
+          continue
+        }
         if {[regexp {^sg13g2_(buf|inv)_} [[$sink getMaster] getName]]} {
           set output [[$sink findITerm [expr {[string match *inv* [[$sink getMaster] getName]] ? "Y" : "X"}]] getNet]
           if {$output ne "NULL"} {

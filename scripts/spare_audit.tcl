@@ -36,7 +36,7 @@ foreach file [list $odb $plan_file $chain_file] {
   }
 }
 
-say "reading $odb"
+say "reading $odb with $::env(NUM_THREADS) threads"
 read_db $odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -196,11 +196,13 @@ if {$scan_pads == 0} {
 say "[dict size $scan_nets] scan nets on the chain cells and $scan_pads scan pads"
 
 # Sort the database cells into clusters
+# The gate and tie that hold the spare tree still belong to no cluster.
+set feed_cells {spare_clock_gate spare_clock_tie}
 set database_clusters {}
 set stray {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match spare_* $name]} {
+  if {![string match spare_* $name] || $name in $feed_cells} {
     continue
   }
   if {[regexp {^(spare_[0-9]+_[0-9]+)_(.+)$} $name match cluster cell]} {
@@ -211,8 +213,9 @@ foreach inst [$block getInsts] {
 }
 
 # Damage a copy for the failure test
-# An input moves to the output net of the nearest functional register, or the
-# gate's clock moves to that register's clock net.
+# A cluster input or the enable of the spare clock gate moves to the output
+# net of the nearest functional register, or a cluster gate's clock moves to
+# that register's clock net.
 proc clear_touch {object} {
   set touch [$object isDoNotTouch]
   $object setDoNotTouch 0
@@ -233,12 +236,16 @@ if {[info exists ::env(SPARE_DAMAGE)] && $::env(SPARE_DAMAGE) ne ""} {
       set target [$block findInst ${cluster}_gate]
       set pin CLK
     }
+    gate {
+      set target [$block findInst spare_clock_gate]
+      set pin GATE
+    }
     default {
       stop "unknown damage $damage"
     }
   }
   if {$target eq "NULL"} {
-    stop "no cell to damage in $cluster"
+    stop "no cell to damage for the $damage damage"
   }
   lassign [$target getLocation] target_x target_y
   set best ""
@@ -248,7 +255,7 @@ if {[info exists ::env(SPARE_DAMAGE)] && $::env(SPARE_DAMAGE) ne ""} {
     if {[string match spare_* [$inst getName]] || [$master getType] ne "CORE" || ![$master isSequential]} {
       continue
     }
-    set register_pin [$inst findITerm [expr {$damage eq "input" ? "Q" : "CLK"}]]
+    set register_pin [$inst findITerm [expr {$damage eq "leaf" ? "CLK" : "Q"}]]
     if {$register_pin eq "NULL" || [$register_pin getNet] eq "NULL"} {
       continue
     }
@@ -411,7 +418,107 @@ judge [expr {$tap_problem eq ""}] [expr {$tap_problem eq ""
   ? "clock tap, $tap_name drives [$tap_net getName] from $trunk through $tap_delays delay buffers"
   : "clock tap, $tap_problem"}]
 
-# Walk the spare clock tree below the tap
+# Check the gate that holds the spare tree still
+# Its enables stay on a tie of their own, so only a metal change that opens
+# the gate sets the spare tree running.
+set root_name core_clk_spare_root
+set problems {}
+set feed_insts {}
+foreach {name master_name} {spare_clock_gate sg13g2_slgcp_1 spare_clock_tie sg13g2_tielo} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend problems "no $name in the database"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    lappend problems "$name is [[$inst getMaster] getName], not $master_name"
+  } else {
+    dict set feed_insts $name $inst
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend problems "$name not marked do not touch"
+  }
+  if {![$inst isPlaced]} {
+    lappend problems "$name [$inst getPlacementStatus]"
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      lappend problems "[pin_name $iterm] on [net_name [$iterm getNet]]"
+    }
+  }
+}
+if {[dict size $feed_insts] == 2} {
+  set clock_gate [dict get $feed_insts spare_clock_gate]
+  set clock_tie [dict get $feed_insts spare_clock_tie]
+
+  # Check the clock input against the tap
+  set net [[$clock_gate findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    lappend problems "spare_clock_gate/CLK open"
+  } elseif {$tap_net eq "NULL" || $net ne $tap_net} {
+    lappend problems "spare_clock_gate/CLK on [$net getName], driven by [describe_drivers [drivers $net]], not $tap_name/X"
+  } else {
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getInst] ne $clock_gate} {
+        lappend others [pin_name $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend others "port [$bterm getName]"
+    }
+    if {[llength $others] > 0} {
+      lappend problems "[$net getName] also drives [llength $others] pins: [join [lrange $others 0 3] ", "]"
+    }
+  }
+
+  # Check the gated output against the tree root
+  set net [[$clock_gate findITerm GCLK] getNet]
+  if {$net eq "NULL" || [$net getName] ne $root_name} {
+    lappend problems "spare_clock_gate/GCLK on [net_name $net], not $root_name"
+  } elseif {[llength [drivers $net]] != 1} {
+    lappend problems "$root_name driven by [describe_drivers [drivers $net]]"
+  }
+
+  # Check the enables against the tie
+  set low_name spare_clock_low
+  foreach pin {GATE SCE} {
+    set net [[$clock_gate findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      lappend problems "spare_clock_gate/$pin open"
+    } elseif {[$net getName] ne $low_name} {
+      lappend problems "spare_clock_gate/$pin on [$net getName], driven by [describe_drivers [drivers $net]], not $low_name"
+    }
+  }
+  set low [$block findNet $low_name]
+  if {$low eq "NULL"} {
+    lappend problems "no net $low_name"
+  } else {
+    set sources [drivers $low]
+    if {[llength $sources] != 1 || [lindex $sources 0] ne [$clock_tie findITerm L_LO]} {
+      lappend problems "$low_name driven by [describe_drivers $sources], not spare_clock_tie/L_LO alone"
+    }
+    set loads {}
+    foreach iterm [$low getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [pin_name $iterm]
+      }
+    }
+    foreach bterm [$low getBTerms] {
+      lappend loads "port [$bterm getName]"
+    }
+    if {[lsort $loads] ne {spare_clock_gate/GATE spare_clock_gate/SCE}} {
+      lappend problems "$low_name loads [expr {[llength $loads] ? [join [lrange $loads 0 3] ", "] : "nothing"}],\
+        not spare_clock_gate/GATE and SCE alone"
+    }
+  }
+}
+set feed_good [judge [expr {[llength $problems] == 0}] [expr {[llength $problems]
+  ? "clock gate, [llength $problems] findings: [examples $problems]"
+  : "clock gate, spare_clock_gate alone on [$tap_net getName] drives $root_name, GATE and SCE on spare_clock_low from spare_clock_tie, both marked do not touch"}]]
+
+# Walk the spare clock tree below the gate
 set spare_gates 0
 foreach inst [$block getInsts] {
   if {[regexp {^spare_[0-9]+_[0-9]+_gate$} [$inst getName]]} {
@@ -422,8 +529,9 @@ set problems {}
 set tree_buffers 0
 set tree_nets 0
 set reached 0
-if {$tap_net ne "NULL"} {
-  set front [list $tap_net]
+set root [$block findNet $root_name]
+if {$root ne "NULL"} {
+  set front [list $root]
   set seen {}
   while {[llength $front] > 0} {
     set next {}
@@ -461,9 +569,9 @@ if {$tap_net ne "NULL"} {
     set front $next
   }
 }
-set tree_text "$tree_buffers buffers on $tree_nets nets below $tap_name reach $reached of $spare_gates spare gates"
-if {$tap_net eq "NULL"} {
-  judge 0 "clock tree, no tap output to walk from"
+set tree_text "$tree_buffers buffers on $tree_nets nets below $root_name reach $reached of $spare_gates spare gates"
+if {$root eq "NULL"} {
+  judge 0 "clock tree, no net $root_name to walk from"
 } elseif {[llength $problems] > 0} {
   judge 0 "clock tree, $tree_text, with other loads or drivers: [examples $problems]"
 } else {
@@ -669,7 +777,7 @@ foreach cluster $clusters {
     lappend failed scan
   }
 
-  # Trace the gate clock back to the spare tap
+  # Trace the gate clock back to the spare tree root
   # Every driver on the way must be a buffer, and every net must carry only
   # buffers and spare gates, so no register shares the spare branch.
   set problem ""
@@ -695,6 +803,9 @@ foreach cluster $clusters {
           and [llength $others] other pins, not a spare clock net: [examples [concat $registers $others]]"
         break
       }
+      if {[$net getName] eq $root_name} {
+        break
+      }
       set sources [drivers $net]
       set driver [expr {[llength $sources] == 1 && ![string match *dbBTerm* [lindex $sources 0]]
         ? [[lindex $sources 0] getInst] : ""}]
@@ -703,10 +814,11 @@ foreach cluster $clusters {
         break
       }
       if {[$driver getName] eq $tap_name} {
+        set problem "$sink on [$net getName], which $tap_name drives without spare_clock_gate between"
         break
       }
       if {[dict exists $seen [$driver getName]] || $buffers >= 64} {
-        set problem "no $tap_name within $buffers buffers of ${cluster}_gate/CLK"
+        set problem "no $root_name within $buffers buffers of ${cluster}_gate/CLK"
         break
       }
       dict set seen [$driver getName] 1
@@ -715,13 +827,13 @@ foreach cluster $clusters {
       set net [[$driver findITerm A] getNet]
     }
   }
-  if {$problem eq "" && $tap_problem ne ""} {
-    set problem "${cluster}_gate/CLK reaches $tap_name through $buffers buffers, but the tap fails its check"
+  if {$problem eq "" && ($tap_problem ne "" || !$feed_good)} {
+    set problem "${cluster}_gate/CLK reaches $root_name through $buffers buffers, but the tap or spare_clock_gate fails its check"
   }
   if {$problem eq ""} {
     set feed $buffers
     dict incr depths $buffers
-    judge 1 "$cluster clock, ${cluster}_gate/CLK on $leaf_net, $buffers buffers below $tap_name"
+    judge 1 "$cluster clock, ${cluster}_gate/CLK on $leaf_net, $buffers buffers below $root_name"
   } else {
     set feed [expr {[string match "*_gate/CLK open" $problem] ? "open" : "wrong"}]
     judge 0 "$cluster clock, $problem"
@@ -797,13 +909,14 @@ if {[dict size $depths] > 0} {
   foreach depth [lsort -integer [dict keys $depths]] {
     lappend counts "$depth in [dict get $depths $depth]"
   }
-  say "clock: buffers between $tap_name and the gate, by clusters: [join $counts ", "]"
+  say "clock: buffers between $root_name and the gate, by clusters: [join $counts ", "]"
 }
 
 # Compare the spare area with the standard cells
 # The denominator is the flow's std_cell_area, which sums the cells of LEF
 # class CORE without fill. That leaves out the antenna diodes (class CORE
-# ANTENNACELL), so the spare diodes are left out of the first share too.
+# ANTENNACELL), so the spare diodes are left out of the first share too. The
+# gate and tie ahead of the spare tree count as clock cells, not spares.
 set cell_area [std_cell_area]
 set cells 0
 set own_area 0.0
@@ -817,7 +930,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set spare [string match spare_* [$inst getName]]
+  set spare [expr {[string match spare_* [$inst getName]] && [$inst getName] ni $feed_cells}]
   if {$type eq "CORE" && ![string match sg13g2_fill* [$master getName]]} {
     set own_area [expr {$own_area + $area}]
     incr cells
