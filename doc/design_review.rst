@@ -8,7 +8,10 @@ Findings R1 to R16 come from that review, S1 to S4 from a second reading
 of the plan, P1 to P5 from the reading of the release 1.1 plan against
 the released chip's records and the kit's layer directions, and Q1 to Q4
 from the reading of the release 1.2 plan (clock gating) against the released
-RTL, the clock tree script and the records of release 1.1. All cases held,
+RTL, the clock tree script and the records of release 1.1, and T1 to T5 from
+the reading of the release 1.3 plan (spare cells and the skew margin)
+against the records of release 1.2, its constraints and flow scripts and the
+kit's scan flop. All cases held,
 and the plan was fixed without easing a requirement. The fixes are in the
 Baguio-PC specification and the Baguio-PC interface, where you can look up
 the rules that the tests check.
@@ -18,7 +21,7 @@ resets_ring, bist, triggers, config, test_mode and restarts are testbench runs, 
 also asserts that the display outputs change only at rising edges of
 ``dsp_clk``. Every testbench run was run on the RTL (sign-off bench) and on
 the final netlist of the released layout (sign-off gatesim) in the run
-release-1.2, which also made the layout checks named below. gates_restart,
+release-1.3, which also made the layout checks named below. gates_restart,
 gates_bist_drain and gates_config are runs of the clock gate testbench,
 which sign-off counts for coverage and mutants, and the gate audit runs the
 locked testbench's runs with every unit and word gate replaced by a wire.
@@ -273,7 +276,7 @@ locked testbench's runs with every unit and word gate replaced by a wire.
        clears its registers. The data path gates stay open for the whole
        sweep and its drain.
      - restarts, workload and ring_loads on RTL and final netlist
-       (release-1.2), gates_restart of the clock gate testbench, gate audit
+       (release-1.3), gates_restart of the clock gate testbench, gate audit
    * - Q2
      - A configuration copy gated on the load toggle never delivers the edge
        at which ``cmd_restart`` and ``cmd_bist_start`` fall, so sweep control
@@ -281,7 +284,7 @@ locked testbench's runs with every unit and word gate replaced by a wire.
      - serious
      - The configuration copy and its command strobes stay on the
        free-running clock.
-     - restarts, bist and config on RTL and final netlist (release-1.2),
+     - restarts, bist and config on RTL and final netlist (release-1.3),
        gates_config and gates_bist_drain of the clock gate testbench
    * - Q3
      - Ring loads cannot wait for the gates to close: the restarts run
@@ -292,7 +295,7 @@ locked testbench's runs with every unit and word gate replaced by a wire.
      - A load, a restart and a BIST request act in the same cycle as before.
        Sweep control opens the gates that they affect and starts each unit's
        drain when the sweep ends.
-     - ring_loads, restarts and bist on RTL and final netlist (release-1.2),
+     - ring_loads, restarts and bist on RTL and final netlist (release-1.3),
        gates_restart (two bearings after a restart with every gate closed)
        and gates_bist_drain (BIST requested 8 to 41 cycles after a sweep)
    * - Q4
@@ -305,8 +308,58 @@ locked testbench's runs with every unit and word gate replaced by a wire.
        slot gate's enable. Every gate is fed from a trunk tap ahead of the
        balanced tree, and the clock tree script balances each gate's
        registers against the ungated ones.
-     - clock-latency on the final layout and sign-off clocks (release-1.2),
+     - clock-latency on the final layout and sign-off clocks (release-1.3),
        run record clocks-02
+   * - T1
+     - The plan added a capture mode (``test_mode`` 1, ``scan_en`` 0,
+       40 ns) because the release notes called scan capture untimed. The
+       kit's scan flop conditions only the setup check at D on its scan
+       enable, OpenSTA ignores that condition under case analysis, and the
+       hold check at D has none, so the shift mode already times every
+       functional path with the domains joined.
+     - minor
+     - No capture mode. The specification's section Modes states that shift
+       covers stuck-at capture at 25 MHz, and ``make capture-paths`` reports
+       the worst shift-mode setup and hold path into a D pin between the core
+       and each root that test mode joins, and checks that ``scan_en``
+       reaches nothing but scan enables.
+     - capture-paths on the final layout with sign-off's parasitics
+       (release-1.3)
+   * - T2
+     - A capture mode could not have been given its period outside the
+       locked limits, which time ``core_clk`` only in ``func`` and
+       ``shift``.
+     - minor
+     - Moot after T1. A later mode that needs a period goes into the locked
+       limits first.
+     - none needed
+   * - T3
+     - A skew trim after the only shift-mode hold repair can break shift
+       hold, which was repaired once on placement parasitics with +0.045 ns
+       left, while one buffer step moves a branch by about 0.13 ns.
+     - serious
+     - The clock tree is balanced on global-route parasitics inside the
+       clock tree stage, ahead of both hold repairs, and the routed ECO does
+       not trim the tree. Sign-off times both modes at every corner.
+     - run record clocks-03, sign-off slack (release-1.3)
+   * - T4
+     - A spare clock gate fed from a leaf net puts its flops about 0.5 ns
+       behind the mean at the slow corner, and leaf nets already hold up to
+       the fanout limit of 8.
+     - serious
+     - Every spare gate is fed from one trunk tap through a gate and tree of
+       its own, balanced like a unit gate, with its enable tied low.
+     - spare-audit and clock-latency on the final layout (release-1.3), run
+       record clocks-03
+   * - T5
+     - A metal-only change that runs 150 um to a spare can break an antenna
+       ratio or a hold margin, and a diode or delay cell placed to mend it
+       would change the base layers.
+     - serious
+     - Each cluster holds two antenna diodes and a delay cell, and the
+       integration notes say how a change mends antennas and hold with them
+       or with a higher metal layer.
+     - spare-audit (cluster contents) on the final layout (release-1.3)
 
 Directed tests
 --------------

@@ -14,7 +14,7 @@ design in the Baguio-PC specification. Rules taken from either are cited here
 by section. The pad positions and bond pad centres are listed in the
 Baguio-PC pinout, which is generated from the final layout.
 
-The chip is signed off (run release-1.2). Its remaining limitations are
+The chip is signed off (run release-1.3). Its remaining limitations are
 listed at the end of these notes.
 
 Supplies
@@ -256,51 +256,92 @@ short. The scan flush (``make scan-sim``) drives ``scan_in`` 25 ns and samples
 ``scan_out`` 35 ns after each rising edge, and every chain then shifts exactly
 its listed length. Outside test mode ``scan_out`` is held low.
 
-The chains of run release-1.2 hold 5,928 flops and four lockup latches. A
+The chains of run release-1.3 hold 5,928 flops and four lockup latches. A
 latch (``scan_lockup_CHAIN_N``, ``sg13g2_dllrq_1``) sits where a chain passes
 from one clock root to another between rising-edge flops, gated by the
 launching flop's clock, and adds no shift cycle. The flow writes the full
 order, one flop or lockup latch per line from ``scan_in`` to ``scan_out``, to
 ``reports/scan_chains.txt`` in its build folder.
 
-=====  =====  =======  ==========================================  ============================================
-Chain  Flops  Latches  First flop (at ``scan_in``)                 Last flop (at ``scan_out``)
-=====  =====  =======  ==========================================  ============================================
-0      1,478  1        ``u_core.u_adc_capture.i_capture[12]``      ``u_core.u_adc_fifo.rd_gray[1]``
-1      1,478  2        ``u_core.u_adc_fifo.gen_pointer_sync[2].``  ``u_core.u_sweep.fifo_error``
-                       ``u_rd_gray_sync.sync_stage0``
-2      1,478  1        ``u_core.u_ring.frame[215]``                ``u_core.u_integrator.u_ram2.read_data[2]``
-3      1,479  0        ``u_core.u_integrator.previous_sum[10]``    ``u_core.u_integrator.u_ram3.read_data[31]``
-=====  =====  =======  ==========================================  ============================================
+=====  =====  =======  ============================================  ============================================
+Chain  Flops  Latches  First flop (at ``scan_in``)                   Last flop (at ``scan_out``)
+=====  =====  =======  ============================================  ============================================
+0      1,482  2        ``u_core.u_adc_capture.i_capture[11]``        ``u_core.u_adc_fifo.rd_gray[4]``
+1      1,482  1        ``u_core.u_ring.frame[0]``                    ``u_core.u_ring_cdc.status_held[61]``
+2      1,482  1        ``u_core.u_ring_cdc.status_copy[29]``         ``u_core.u_integrator.u_ram2.read_data[0]``
+3      1,482  0        ``u_core.u_integrator.u_ram2.read_data[18]``  ``u_core.u_integrator.u_ram3.read_data[31]``
+=====  =====  =======  ============================================  ============================================
 
-Results of run release-1.2
+Results of run release-1.3
 --------------------------
 
-The figures below come from the signed-off chip of run release-1.2 (commit
-67c9299) on its 2.3935 mm die. Power is the sign-off figure at the typical
+The figures below come from the signed-off chip of run release-1.3 (commit
+e6c2007) on its 2.3935 mm die. Power is the sign-off figure at the typical
 corner. The peak is the last B pulse of the workload run, a full four-pair
 bearing under full-scale sea clutter. The Baguio-PC power report gives every
 figure per rail, layer and pad, and the breakdown against release 1.1.
 
 ==========================================  ===============================
-Figure                                      Run release-1.2
+Figure                                      Run release-1.3
 ==========================================  ===============================
-Power, last B pulse                         82.3 mW, 28.7 mW of it in the
+Power, last B pulse                         82.9 mW, 28.7 mW of it in the
                                             output pads on the I/O supply
-Power, BIST interval and idle               41.7 mW and 18.6 mW
-Idle core power (VDD, no pads or macros)    9.0 mW
-Average power, one sweep per 250 us / 1 ms  32.2 mW / 22.0 mW
-Static drop at peak power                   0.433% VDD, 0.476% VSS; 0.541%
-                                            and 0.595% at 1.25 times
+Power, BIST interval and idle               42.1 mW and 18.7 mW
+Idle core power (VDD, no pads or macros)    9.1 mW
+Average power, one sweep per 250 us / 1 ms  32.3 mW / 22.1 mW
+Static drop at peak power                   0.435% VDD, 0.469% VSS; 0.544%
+                                            and 0.587% at 1.25 times
                                             (limit 2%)
-Worst current density at 1.25 times         53.5% of the DC limit at 125 C
-Current per supply pad at 1.25 times        5.5 to 17.6 mA
-Setup slack, slow corner, func and shift    +0.470 ns and +3.511 ns
-Hold slack, every mode and corner           +0.045 ns worst
-Display outputs, hold and setup             +0.43 ns and +5.01 ns worst
-Core clock insertion delay from the pad     2.72 ns slow, 1.26 ns fast
+Worst current density at 1.25 times         62.3% of the DC limit at 125 C
+Current per supply pad at 1.25 times        5.6 to 17.8 mA
+Setup slack, slow corner, func and shift    +0.180 ns and +3.974 ns
+Hold slack, every mode and corner           +0.053 ns worst
+Display outputs, hold and setup             +0.41 ns and +5.07 ns worst
+Core clock insertion delay from the pad     2.65 ns slow, 1.24 ns fast
+Core clock skew, every functional sink      0.36 ns slow, 0.26 ns fast
 Scan chain lengths                          1,482 flops in each of the four
+Spare clusters                              48; every row point outside
+                                            the macro groups lies within
+                                            151 um of one
 ==========================================  ===============================
+
+Metal-only changes
+------------------
+
+The chip carries 48 clusters of spare cells for a logic change after tapeout
+(Baguio-PC specification, section Spare cells). A change that uses them
+keeps every cell, filler cell and diode where it is and changes only the
+metal and via layers, so the base layers can be reused. Sign-off's
+``[frozen]`` check with ``base_layers`` kept, against this release's final
+database, judges such a change.
+
+To make a change:
+
+#. Pick the cluster nearest the logic that you change. The nearest cluster
+   centre is about 150 um away or less outside the macro groups, and up to
+   360 um inside a macro channel.
+#. Take each input that you use off its ``spare_C_R_low_N`` tie net and
+   connect it to the new signal, and connect the outputs that you use. Inputs
+   that you leave alone stay tied low, and outputs stay open. A logic 1 comes
+   from a spare inverter whose input stays tied.
+#. Clock a new flop of the core clock from its cluster gate, which already
+   drives both flops of the cluster. Connect the gate's ``GATE`` pin to the
+   flop's enable, or to a logic 1 for a free-running flop, and leave ``SCE``
+   tied low. Connect ``GATE`` of ``spare_clock_gate``, beside the fourth
+   trunk buffer, to a logic 1 as well, which starts the spare clock tree
+   (about 0.8 mW). Connect ``RESET_B`` to the reset of the unit that the flop
+   joins, or to a logic 1.
+#. A flop of the ADC or ring domain takes its clock from a leaf net of that
+   domain's tree instead, and its arrival must stay within that domain's
+   limits.
+#. Mend an antenna violation of a new long route with one of the cluster's
+   ``sg13g2_antennanp`` diodes on the input's net near the gate, or by
+   jumping to a higher metal layer near the pin. Mend a hold miss with the
+   cluster's ``sg13g2_dlygate4sd3_1`` delay cell or its buffer in the data
+   path.
+
+The spare flops are not in the scan chains, so a register that a change adds
+is not scanned.
 
 Hand-off views
 --------------
@@ -331,11 +372,14 @@ sign-off.
 Limitations and open items
 --------------------------
 
-The whole sign-off of run release-1.2 passed. These limitations remain.
+The whole sign-off of run release-1.3 passed. These limitations remain.
 
-- Only scan shift is timed and flushed. Capture with ``scan_en`` low in test
-  mode is not a timed mode, and no test patterns are delivered, because no
-  test pattern generator is installed on the build machine.
+- Capture is timed only at the shift rate of 25 MHz, by the shift mode, which
+  covers stuck-at capture. At-speed capture is not planned, and no test
+  patterns are delivered, because no test pattern generator is installed on
+  the build machine.
+- A register that a metal-only change adds from a spare flop is not in the
+  scan chains.
 - The BIST failure path (``bist_state`` 3) is not reached in simulation,
   because no input at the pins can make the fault-free macro models return a
   wrong word.

@@ -463,6 +463,18 @@ roots. None sits at the change from falling to rising edge, where half a
 period already gives hold and a latch would race or add a cycle. A latch
 adds no shift cycle.
 
+Scan capture needs no mode of its own. The kit's scan flop
+(``sg13g2_sdfrbp_1``) conditions only the setup check at D on its scan enable,
+and OpenSTA ignores that condition under case analysis, while the hold check
+at D has none. ``scan_en`` drives nothing but the flops' ``SCE`` pins. The shift
+mode therefore times every functional path at 40 ns with the domains joined
+and every gate open, which is the capture cycle at the shift rate, and it
+covers stuck-at capture at 25 MHz. At-speed capture is not planned, and no
+test patterns are generated, because no pattern generator is installed.
+``make capture-paths`` reports the worst shift-mode setup path at the slow
+corner and hold path at the fast corner into a D pin between the core and
+each root that test mode joins, from sign-off's parasitics.
+
 Memory BIST runs in func mode on ``core_clk``. ``mbist`` drives the macros'
 BIST ports and runs a March C- test (10N) on one history and one integration
 macro at a time, H0 with I0 first, which takes 10 x 512 x 4 = 20,480 cycles,
@@ -609,11 +621,14 @@ hangs on the root net as a sink of the balanced tree. The display port's free
 registers, which sit beside the display pads at the east edge, take a branch
 buffer fed from a tap in the same way. The tree builder then builds one tree
 below each gate and branch and one for the ungated registers. Because it
-balances each tree on its own, the clock tree script compares the mean late
-arrival of each gate's registers with that of the ungated registers at the
-slow corner, puts ``sg13g2_buf_4`` cells ahead of an early gate, and delays
-the ungated tree at its root where a gate comes late, until every gate is
-within about one buffer delay. The FIFO word gates take two taps at the ADC
+balances each tree on its own, the clock tree script routes the chip
+globally, compares the mean late arrival of each gate's registers with that
+of the ungated registers at the slow corner on those routes, puts
+``sg13g2_buf_4`` cells ahead of an early gate, and delays the ungated tree at
+its root where a gate comes late, until every gate is within about one
+buffer delay. This runs ahead of hold repair. Placement parasitics are not
+used for it, because they put long branches up to 0.75 ns off their routed
+arrival (run record clocks-03). The FIFO word gates take two taps at the ADC
 clock multiplexer, and the ungated ADC registers a root buffer of their own,
 with the capture inverter ahead of it, balanced in the same way.
 
@@ -655,7 +670,15 @@ capture register in the same mode. On release 1.2 it is 1.573 ns, in shift
 mode at the slow corner, from the display port's ``read_pointer[1]`` to the
 gate pin of the ADC domain's lockup latch ``scan_lockup_0_0``, which sits
 behind the root buffers that balance the ungated ADC registers against the
-FIFO word gates.
+FIFO word gates. On release 1.3 it is 1.362 ns, between the same latch
+(3.514 ns) and the correlator's ``gen_tap[9].partial_i[5]`` (2.152 ns).
+
+The spare flops are sinks of the own check too. Their gates' enables are
+tied low, and the timer carries a tie cell's constant through a gate, so the
+check takes the enables off their ties in its own session. Sign-off's
+arrivals have no spare flop. On release 1.3 the own check reads a skew of
+0.362, 0.296 and 0.258 ns at the slow, typical and fast corners, and sign-off's arrivals over the functional ``core_clk``
+sinks spread by 0.345, 0.282 and 0.246 ns.
 
 The insertion delay is the latest late arrival, counted from the
 ``core_clk`` port so that the pad is included. The skew is the latest
@@ -664,6 +687,55 @@ for the early arrivals, whichever spread is wider. A late arrival less an
 early one is not used, because it would count the derates as skew, and the
 setup and hold checks already carry them with the common path pessimism
 removed. Both figures are held to the limits above at every corner.
+
+Spare cells
+-----------
+
+Spare cells let a logic change after tapeout be made in the metal and via
+layers alone. The flow places them before global placement, as fixed
+instances, in 48 clusters on a 210 um grid over the standard-cell area. The
+two macro groups with their channels and halos, the soft blockage along the
+east core edge and a 12 um margin inside the core edge are kept clear, so 48
+of the 64 grid points hold a cluster. Every row point outside the macro
+groups lies within about 150 um of a cluster centre.
+
+===============  ======  ======================================
+Cell             Count   Master
+===============  ======  ======================================
+flop with reset  2       ``sg13g2_dfrbp_1``
+clock gate       1       ``sg13g2_slgcp_1``
+NAND2            2       ``sg13g2_nand2_1``
+NOR2             2       ``sg13g2_nor2_1``
+inverter         2       ``sg13g2_inv_1``
+AND2, OR2        1 each  ``sg13g2_and2_1``, ``sg13g2_or2_1``
+XOR2, MUX2       1 each  ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+AOI21, OAI21     1 each  ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+strong buffer    1       ``sg13g2_buf_8``
+delay cell       1       ``sg13g2_dlygate4sd3_1``
+antenna diode    2       ``sg13g2_antennanp``
+tie cell         5       ``sg13g2_tielo``
+===============  ======  ======================================
+
+A cluster's cells are named ``spare_C_R_CELL`` after its grid column and row
+(``spare_3_5_nand2_0``). Every input is tied low by a tie cell of the same
+cluster, at most 8 pins to a tie cell, on nets named ``spare_C_R_low_N``, so
+the flops are held in reset. Every output is open. The gate's output drives
+the clock pins of both flops (``spare_C_R_gclk``). Spares are not in the scan
+chains. A cluster takes 332 um\ :sup:`2`, and the 48 take
+15,938 um\ :sup:`2`, about 1.8% of the standard-cell area.
+
+The cluster gates are clocked from the trunk like the unit gates, because a
+metal-only change cannot add a clock buffer, and a gate fed from a leaf net
+would put its flops a gate delay behind the mean. All 48 share one trunk tap
+(``core_clk_trunk_tap_spare``) beside the fourth trunk buffer, one more gate
+(``spare_clock_gate``) and a tree of their own, whose root is
+``core_clk_spare_root``. The clock tree script balances the tap like a unit
+gate, against the mean of the 96 spare flops. The enable and test enable of
+every spare gate are tied low, so neither the spare tree nor the flops
+toggle. The timer carries a tie cell's constant through a gate, so in
+sign-off's timing the spare flops have no clock. The clock tree script and
+the own skew check take the spare gates' enables off their ties in their own
+sessions, to measure the arrival that the flops get once a change uses them.
 
 Timing budgets
 --------------
@@ -702,9 +774,9 @@ valid output therefore passes five ``sg13g2_dlygate4sd3_1`` and then an
 leave through the same structure and the data trails by the delay cells.
 The chain is sized at the slow corner, where five cells give about 2.7 ns,
 and still leaves hold margin at the fast one, where they give about 1.1 ns.
-On the released chip (run release-1.2) hold at the display pins is +1.69,
-+0.85 and +0.43 ns at the slow, typical and fast corners, and setup +5.01,
-+6.50 and +7.29 ns. In 6 core cycles two bins arrive and ``dsp_clk`` rises
+On the released chip (run release-1.3) hold at the display pins is +1.61,
++0.81 and +0.41 ns at the slow, typical and fast corners, and setup +5.06,
++6.53 and +7.31 ns. In 6 core cycles two bins arrive and ``dsp_clk`` rises
 three times, so ``dsp_valid`` is high in two of every three periods,
 60 MHz x 2/3 = 40 MS/s.
 
@@ -720,10 +792,10 @@ Power
 Peak load is the B pulse under full-scale sea clutter, with the correlator,
 the tracker and all eight macros active. The first estimate was 40 mW. Over
 the last B pulse of the workload run (the window between the testbench's
-``power_from_ns`` and ``power_to_ns``) the released chip (run release-1.2)
-draws 82.3 mW at the typical corner, of which 28.7 mW is in the output pads
-on the 3.3 V I/O supply and 53.6 mW is on VDD, 44.7 mA per rail at 1.2 V and
-55.8 mA at 1.25 times. The margins below are derived from these figures.
+``power_from_ns`` and ``power_to_ns``) the released chip (run release-1.3)
+draws 82.9 mW at the typical corner, of which 28.7 mW is in the output pads
+on the 3.3 V I/O supply and 54.3 mW is on VDD, 45.2 mA per rail at 1.2 V and
+56.5 mA at 1.25 times. The margins below are derived from these figures.
 The Baguio-PC power report gives every figure with its run.
 
 Between bearings the clocks of the data path units stop (section Clock
@@ -731,15 +803,16 @@ gates). Release 1.1 drew 28.3 mW of core power there (VDD without pads and
 macros, run record power-02), almost all of it in the clock network and the
 registers' clock pins, and release 1.2 must draw at most half of that,
 14.2 mW, with B-pulse and BIST power no higher than release 1.1's. The
-released chip draws 9.0 mW of core power and 18.6 mW in all when idle. The
+released chip draws 9.1 mW of core power and 18.7 mW in all when idle. The
 radar's pulse repetition interval is several times the 53 us of a sweep, so
 the average power lies close to the idle figure: with one sweep in every
-interval it is 32.2 mW at 250 us and 22.0 mW at 1 ms, against 48.0 and
-40.6 mW for release 1.1.
+interval it is 32.3 mW at 250 us and 22.1 mW at 1 ms, against 48.0 and
+40.6 mW for release 1.1. Release 1.3 may draw at most 0.5 mW more than
+release 1.2 in each window and in idle core power.
 
 The static drop limit is 2% per rail at 1.25 times peak power, which is 1.6%
 (19.2 mV) at the peak workload's power. Over the last B pulse the drop is
-0.448% on VDD and 0.476% on VSS, so 0.541% and 0.595% at 1.25 times.
+0.435% on VDD and 0.469% on VSS, so 0.544% and 0.587% at 1.25 times.
 
 Current density in every power wire and via must stay under 70% of the DC
 limit at 125 C at 1.25 times the currents. The technology LEF's

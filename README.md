@@ -11,82 +11,109 @@ and 71 pads on a 2.3935 mm square die.
 
 ![Routed chip](doc/figures/baguio_routed.png)
 
-The picture shows the routed chip of run release-1.2 before fill: the pad
+The picture shows the routed chip of run release-1.3 before fill: the pad
 ring with the supply pads strapped to the core ring, the range history
 macros (north-east) and integration macros (south-east) around their 110 um
-channels, the correlator in the west, and the TopMetal power grid.
+channels, the correlator in the west, the TopMetal power grid, and the 48
+spare clusters, marked in red.
 
 ## Status
 
-The chip is **signed off** as release 1.2: the whole `signoff run` ends in
-`SIGNOFF PASS` (29 checks passed, the lock included; the record was
-written by that run), and every own check, the scan flush and the four-state
-simulation of the final netlist pass. It was built from a fresh clone of
-commit 67c9299 with an empty build folder, by `make signoff
-SIGNOFF_FLAGS=--record` in one command (1 h 33 min at 8 threads, GDS in
-47 minutes), and
-`runs/signoff.csv` holds its recorded figures. The release bars
-(`make signoff-release`, a run of their own on the same build, from the
-checkout that holds the record, commit 87d9e0a) also end in `SIGNOFF PASS`,
-with 30 checks passed, the lock and the record included. A plain `make signoff` from a
-fresh clone of 87d9e0a then passed as well: `SIGNOFF PASS` with 30 checks,
-the record compared (21 of 21), and every own check passed. The testbench (`tb/baguio_tb.sv`
-and `tests/cases/`) is locked and passes unchanged on the RTL and on the
-final netlist.
+The chip is **signed off** as release 1.3: the whole `signoff run` ends in
+`SIGNOFF PASS` (29 checks passed, the lock included; the
+record was written by that run), and every own check, the scan flush and the
+four-state simulation of the final netlist pass. It was built from a fresh
+clone of commit e6c2007 with an empty build folder, by `make signoff
+SIGNOFF_FLAGS=--record` in one command (1 h 42 min at 8 threads), and
+`runs/signoff.csv` holds its recorded figures. The release bars (`make signoff-release`, a run of
+their own on the same build, from the checkout that holds the record, commit
+111604e) and a plain `make signoff` from a fresh clone of 111604e were
+started after it; run record release-1.3 gives their results. The testbench
+(`tb/baguio_tb.sv` and `tests/cases/`) is locked and passes unchanged on the
+RTL and on the final netlist.
 
-Release 1.2 gates the clock of every data path unit between sweeps, and of
-each ADC FIFO word, under the RTL freeze, for idle power: 26 clock gates,
-each fed from a clock trunk tap and balanced against the ungated registers
-(specification, sections Clock gates and Clock trunk; run records power-02
-and clocks-02). The function is cycle-exact. All figures below come from run
-release-1.2 (commit 67c9299); the commits after it change no part of the
-chip.
+Release 1.3 prepares the chip for a metal-only change: 48 clusters of spare
+cells, fixed before placement, tied, and clocked through closed gates from a
+trunk tap of their own (specification, section Spare cells; integration
+notes, section Metal-only changes). The clock tree is now balanced on
+global-route parasitics, which brought the core clock skew back from 0.552 ns
+to 0.362 ns at the slow corner (run record clocks-03). All figures
+below come from run release-1.3 (commit e6c2007); the commits after it
+change no part of the chip.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Idle core power (VDD, without pads and macros) | 14.2 mW, half of release 1.1's 28.3 mW | 9.03 mW (release 1.1: 28.31 mW) | power report |
-| Chip power, last B pulse / BIST / idle | no higher than release 1.1 (84.20 / 48.62 mW) | 82.28 / 41.74 / 18.61 mW | signoff power |
-| Average chip power, one sweep per pulse repetition interval of 250 us / 1 ms | - | 32.15 / 21.99 mW (release 1.1: 47.98 / 40.64 mW) | power report |
+| Chip power, last B pulse / BIST / idle | release 1.2 (82.28 / 41.74 / 18.61 mW) plus 0.5 mW | 82.94 / 42.08 / 18.66 mW; the B pulse is 0.16 mW over its limit (see Open) | signoff power |
+| Idle core power (VDD, without pads and macros) | 9.53 mW (release 1.2: 9.03 mW, plus 0.5) | 9.09 mW | power report |
+| Average chip power, one sweep per pulse repetition interval of 250 us / 1 ms | - | 32.33 / 22.08 mW (release 1.2: 32.15 / 21.99 mW) | power report |
 | Throughput over a full bearing | 40.0 MS/s | 40.0 MS/s | signoff bench |
 | Testbench runs on RTL and on the final netlist | all pass | 11 of 11, 4 starts each on the netlist, BIST on all 8 macros included | signoff bench, gatesim |
 | Mutants caught, all / control (locked testbench alone) | 85% / 70% | 90.0% (27 of 30) / 95.0% (19 of 20) | signoff mutants |
 | RTL line and branch coverage | 90% | 99.76% and 99.69% | signoff coverage |
 | Die area | 5.722 to 5.736 mm2 | 5.729 mm2 (2,393.5 um square) | signoff goals |
-| Core utilization | 52% at freeze | 52.4% (frozen outline held) | utilization |
-| Setup slack, func, slow / typ / fast | 0 ns | +0.470 / +3.571 / +5.210 ns | signoff slack |
-| Setup slack, shift, slow | 0 ns | +3.511 ns | signoff slack |
-| Hold slack, func and shift, worst corner (fast) | 0 ns | +0.045 ns | signoff slack |
-| Display output hold, slow / typ / fast | 0 ns | +1.690 / +0.848 / +0.429 ns | signoff slack |
-| Display output setup, slow / typ / fast | 0 ns | +5.011 / +6.500 / +7.289 ns | signoff slack |
-| Core clock insertion delay from the pad | 3.5 ns | 2.72 ns slow, 1.80 typ, 1.26 fast | clock-latency |
-| Core clock skew, every functional sink, gated or not | 0.6 ns | 0.55 ns slow, 0.39 typ, 0.29 fast (own check); 0.526, 0.375, 0.276 ns by sign-off's arrivals in mode func | clock-latency, signoff timing |
-| ADC capture registers off the mean arrival | 0.75 ns | 0.304 ns slow, 0.185 typ, 0.111 fast | signoff clocks |
-| Clock pin slew at typical | 150 ps | 58 ps | signoff clocks |
+| Core utilization | 52% at freeze | 53.0% (52.4% without spares in release 1.2) (frozen outline held) | utilization |
+| Setup slack, func, slow / typ / fast | 0 ns | +0.180 / +3.421 / +5.145 ns | signoff slack |
+| Setup slack, shift, slow | 0 ns | +3.974 ns | signoff slack |
+| Hold slack, func and shift, worst corner (fast) | 0 ns | +0.053 ns | signoff slack |
+| Display output hold, slow / typ / fast | 0 ns | +1.607 / +0.806 / +0.410 ns | signoff slack |
+| Display output setup, slow / typ / fast | 0 ns | +5.065 / +6.532 / +7.307 ns | signoff slack |
+| Core clock insertion delay from the pad | 3.5 ns | 2.65 ns slow, 1.76 typ, 1.24 fast | clock-latency |
+| Core clock skew, every functional sink, gated, ungated and spare | 0.45 ns (release goal), 0.6 ns (limit) | 0.36 ns slow, 0.30 typ, 0.26 fast (own check, spare flops included); 0.345, 0.282, 0.246 ns by sign-off's arrivals in mode func, without the spare flops | clock-latency, signoff timing |
+| ADC capture registers off the mean arrival | 0.75 ns | 0.297 ns slow, 0.177 typ, 0.108 fast | signoff clocks |
+| Display port registers off the core clock mean | 0.5 ns | 0.034 ns slow, 0.030 typ, 0.033 fast | signoff clocks |
+| Clock pin slew at typical | 150 ps | 51 ps | signoff clocks |
 | Electrical (slew, capacitance, fanout) | kit and SDC limits | no pin over, both modes, every corner | signoff electrical |
-| Static IR drop at 1.25 x peak, VDD / VSS | 2% | 0.541% / 0.595% | ir-restate |
-| Supply current density at 1.25 x, every power wire and via, B pulse and BIST | 70% of the DC limit at 125 C | 53.5% of the 125 C limit worst (VDD Metal1, BIST), 45.9% in the B pulse | em-check |
+| Static IR drop at 1.25 x peak, VDD / VSS | 2% | 0.544% / 0.587% | ir-restate |
+| Supply current density at 1.25 x, every power wire and via, B pulse and BIST | 70% of the DC limit at 125 C | 62.3% of the 125 C limit worst (VSS Metal1, B pulse; 45.9% in release 1.2), 50.7% in BIST | em-check |
 | TopMetal2 spacing beside wide lines | 5 um | 5.00 um closest | tm2-spacing |
 | Routing, LVS, antennas, DRC with density | clean | clean; no signal on TopMetal1 or TopMetal2 | signoff routing, lvs, antenna, drc |
 | Clock crossings | every path between clocks bounded | 5, 64, 53, 172 and 1 endpoints, each under set_max_delay; none from ring_clk to adc_clk | clock-pairs, signoff crossings |
 | Scan chains | 4, flushed on the final netlist | 1,482 flops each, with 2, 1, 1 and 0 lockup latches, all pass | scan-sim |
+| Scan capture at 25 MHz, shift mode, worst path into a D pin across the joined roots | 0 ns | +35.184 ns setup (ADC to core, slow), +0.124 ns hold (core to ring, fast) | capture-paths |
 | Unknown outputs after reset, every gate closed | none | none on RTL and final netlist | xcheck |
 | Registers behind a closed gate | no change | none in the 11 locked runs | gate-audit |
-| Clock gate enables, setup / hold, worst corner | 0 ns | +4.62 ns (slow) / +0.49 ns (fast) | flow timing with sign-off's parasitics |
+| Clock gate enables, setup / hold, worst corner | 0 ns | +4.357 ns (slow) / +0.422 ns (fast), 26 enables, one session per corner | gate-slack |
+| Spare clusters | placed, fixed, tied, outputs open, clocked from the trunk tap, out of the chains | 48 clusters pass; 15,938 um2, 1.79% of the standard-cell area; every row point outside the macro groups within 151.4 um | spare-audit |
+
+The power report judges the targets of release 1.2 against release 1.1. The
+release 1.3 limits in the table, release 1.2's figures plus 0.5 mW, are
+compared here and in run record release-1.3, not by a script.
 
 Two skew figures are reported. The own check (`scripts/clock_latency.tcl`)
 measures every clock pin that `core_clk` reaches in mode `func`: the
-ungated registers, the registers behind every clock gate and the eight
-SRAM clock pins. The ADC and ring registers, which reach `core_clk` only in
-shift mode, and the scan lockup latches are not its sinks. Sign-off's
+ungated registers, the registers behind every clock gate, the 96 spare flops
+and the eight SRAM clock pins. The spare gates' enables are tied low, and the
+timer carries a tie cell's constant through a gate, so the check takes them
+off their ties in its own session; sign-off's arrivals have no spare flop.
+The ADC and ring registers, which reach `core_clk` only in shift mode, and
+the scan lockup latches are not sinks of either. Sign-off's
 `clock_skew_ns`, which no limit judges, is the widest spread of any clock in
-any mode and corner over every clock pin. On release 1.1 it was 0.756 ns, in
-shift mode at the slow corner, between an ADC FIFO word and the gate pin of
-the lockup latch `scan_lockup_2_0`, neither of them a functional `core_clk`
-sink. On release 1.2 it is 1.573 ns, again in shift mode at the slow
-corner, between the display port's `read_pointer[1]` (a functional sink, the
-earliest) and the gate pin of `scan_lockup_0_0`, the ADC domain's lockup
-latch, which now sits behind the root buffers that balance the ungated ADC
-registers against the FIFO word gates (run record release-1.2).
+any mode and corner over every clock pin. On release 1.3 it is 1.362 ns, in
+shift mode at the slow corner, between the correlator's
+`gen_tap[9].partial_i[5]` (2.152 ns, a functional sink, the earliest) and the
+gate pin of `scan_lockup_0_0` (3.514 ns), the ADC domain's lockup latch,
+which sits behind the root buffers of the ungated ADC registers (1.573 ns on
+release 1.2, between the same latch and the display port's
+`read_pointer[1]`).
+
+Scan capture is timed by the shift mode. The kit's scan flop conditions only
+the setup check at D on its scan enable, which OpenSTA ignores under case
+analysis, the hold check at D has no condition, and `scan_en` reaches only
+the scan flops' `SCE` pins. With `test_mode` at 1 every domain runs on
+`core_clk` at 40 ns with every gate open, so the shift mode times every
+functional path of the capture cycle, and stuck-at capture at 25 MHz is
+covered. `make capture-paths` shows the paths:
+
+```
+capture_paths: slow_1p08V_125C scan_en reaches 5928 scan flop SCE pins and no other pin
+capture_paths: slow_1p08V_125C setup adc to core slack 35.184 ns, u_core.u_adc_fifo.gen_word[7].data[28]/Q -> u_core.u_adc_fifo.rd_binary[1]/D
+capture_paths: slow_1p08V_125C setup ring to core slack 38.238 ns, u_core.u_ring.holding_config[8]/Q -> u_core.u_ring_cdc.config_pending[8]/D
+capture_paths: fast_1p32V_m40C hold adc to core slack 0.365 ns, u_core.u_adc_fifo.wr_gray[0]/Q -> u_core.u_adc_fifo.gen_pointer_sync[0].u_wr_gray_sync.sync_stage0/D
+capture_paths: fast_1p32V_m40C hold core to ring slack 0.124 ns, u_core.u_ring_cdc.status_held[58]/Q -> u_core.u_ring_cdc.status_copy[58]/D
+```
+
+At-speed capture is not planned, and no test patterns are generated, because
+no pattern generator is installed on the build machine.
 
 The current-density target is judged against the kit's 105 C table restated
 at 125 C by Black's equation (n = 2, Ea = 0.9 eV), a factor of 0.500, as the
@@ -96,35 +123,48 @@ currents (86.3% of the 125 C limit).
 
 Closed: the specification, interface and review table; the bit-exact model;
 the RTL (frozen, with the clock gating of release 1.2); the locked testbench,
-a second testbench for the clock gates and the gate audit; the constraints of
-both modes, with every path between clocks bounded; the flow from RTL to a
-filled, sealed GDS on the frozen 2,393.5 um outline, with a gated clock tree
-fed from trunk taps, supply pad straps, lockup latches, a scripted routed
-ECO and per-corner timing that matches sign-off; the whole sign-off; the
-power report with the breakdown before and after gating, pinout,
-integration notes and hand-off views.
+a second testbench for the clock gates with its failing case, and the gate
+audit; the constraints of both modes, with every path between clocks bounded
+and scan capture timed by the shift mode; the flow from RTL to a filled,
+sealed GDS on the frozen 2,393.5 um outline, with spare clusters, a gated
+clock tree fed from trunk taps and balanced on global routes, supply pad
+straps, lockup latches, a scripted routed ECO and per-corner timing that
+matches sign-off; the whole sign-off; the power report, pinout, integration
+notes with the metal-only change procedure, and hand-off views.
 
 Open: these are written down and not closed.
 
-- The own skew check reads 0.552 ns at the slow corner against 0.6 ns. The
-  clock tree script balances the gated branches with placement parasitics,
-  and on the routed chip the display port's branch comes 0.25 ns ahead of
-  the core clock's mean (run records clocks-02 and release-1.2).
-- Sign-off's unjudged `clock_skew_ns` is 1.573 ns, set by a lockup latch in
+- Chip power in the last B pulse is 82.94 mW, 0.16 mW over release 1.2's
+  82.28 mW plus 0.5 mW. The spare cells and their closed feed draw 0.03 mW;
+  the rest is the gated clock trees of the data path, which drew 0.59 mW more
+  than in release 1.2 in the development build's breakdown (36 more tree
+  buffers below the gates, mostly in the correlator and history trees),
+  because the 48 fixed clusters moved the placement. The BIST and idle
+  windows and the idle core power are within their limits.
+- The spare clusters stay clear of the macro channels, so the history and
+  integration channels are up to 357.5 um (Euclidean) from the nearest
+  cluster; elsewhere every row point is within 151.4 um. The spare area is
+  1.79% of the standard-cell area against about 1.5% planned.
+- The routed ECO repairs hold only in mode `func`. Shift-mode hold is
+  repaired once, on placement parasitics after the balancing on global
+  routes, and the ECO does not trim the clock tree; sign-off times both
+  modes at every corner (+0.053 ns worst, fast).
+- Sign-off's unjudged `clock_skew_ns` is 1.362 ns, set by a lockup latch in
   shift mode; it is not within 0.6 ns, and no functional sink sets it.
+- In sign-off's timing the spare flops have no clock, because their gates'
+  enables are tied low; their arrival is measured only by the own check.
 - The 125 C current limit is the project's restatement of the kit's 105 C
   table, since the kit gives none for SG13G2 at 125 C. Its assumptions are in
   the specification's section Power.
-- Scan capture is not timed, and no test patterns are delivered, because no
-  test pattern generator is installed on the build machine.
+- No test patterns are delivered, and capture is timed only at the 25 MHz
+  shift rate, because no pattern generator is installed on the build machine.
 - Four mutants of sign-off's draw survive the locked testbench (ADC `wr_en`,
   the display gap counter, the history `read_pending` reset, and the clock
   of FIFO word 15's gate); the review table gives each argument.
 - The kit's I/O documentation gives no current rating for the supply pads,
   so the pad currents in the power report are compared with none.
 - The clock gate testbench's window checks use the ring-to-core lag measured
-  on the RTL (271 ns), and its failure on a short drain was shown once by
-  hand, with no make target.
+  on the RTL (271 ns).
 
 ## Tools
 
@@ -140,14 +180,18 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement and pinout check and its failing case, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, the gate audit and the clock pair check on the placed chip, each with its failing case |
+| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement and pinout check and its failing case, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, the gate audit, the clock gate testbench and the clock pair check on the placed chip, each with its failing case |
 | `make` | The flow to the routed GDS with seal ring and fill |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `stitch`, `place`, `cts`, `global_route`, `route`, `eco`, `final`, `gds` | One stage and the stages before it |
 | `make signoff` | From a clean checkout: the chip to GDS, the whole `signoff run`, the BIST and idle power runs, the own checks, the scan flush and four-state simulation of the final netlist, and the views. It fails unless sign-off passes and every step passes. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. The tool takes `--record` and `--release` only in separate runs |
 | `make signoff-release` | The release bars, a sign-off run of its own on the build that `make signoff` left, from the checkout that holds the committed `runs/signoff.csv` |
 | `make views` | Hand-off views in `build/views/`: GDS with seal ring and fill, LEF abstract, Liberty and SPEF for each corner, final netlist with and without supply pins, SDC of both modes |
-| `make own-checks` | Insertion delay and skew, the frozen outline and utilization, TopMetal2 spacing, current density and IR drop per rail at 1.25 times, and the paths between clocks (`clock-pairs`), on the final database and the sign-off runs |
+| `make own-checks` | Insertion delay and skew, the frozen outline and utilization, TopMetal2 spacing, current density and IR drop per rail at 1.25 times, the paths between clocks (`clock-pairs`), the spare clusters (`spare-audit`), the clock gate enables' slack (`gate-slack`) and the shift-mode capture paths (`capture-paths`), on the final database and the sign-off runs |
+| `make spare-audit` | Every spare cluster's cells, places, ties, open outputs and clock feed from the trunk tap, no spare in a scan chain, the spare area and the largest distance from a row point to a cluster |
+| `make gate-slack` | Setup and hold slack at every unit and FIFO word gate's enable pin, one session per corner, with sign-off's parasitics |
+| `make capture-paths` | The worst shift-mode setup (slow) and hold (fast) path into a D pin between the core and the ADC and ring roots that test mode joins, with sign-off's parasitics, and the loads of `scan_en` |
 | `make gate-audit` | The locked testbench's runs on the RTL with every unit and FIFO word gate replaced by a wire, failing if any register behind a gate changes at an edge at which the gate was closed |
+| `make gating-bench` | The clock gate testbench's three runs on the RTL; `gating-bench-bad` runs them on a copy whose data path gates close 2 cycles after a sweep, and passes only if they fail |
 | `make power-breakdown`, `make power-breakdown-before BEFORE_RUNS=...` | Power of each sign-off window by unit, by group and by clock tree level; the second regenerates the committed release-1.1 table |
 | `make grid-estimate` | The flow's grid analysis of a database before detailed routing (default `8_grt.odb`) with a sign-off run's instance powers, judged by the current-density check |
 | `make grid-hotspots` | The worst Metal1 segments, the current of each supply pad and the pad-ring bus density of the sign-off grid analyses |
@@ -171,7 +215,7 @@ the same count, and a different count rebuilds from the floorplan.
 | `tb/`, `tests/` | Top-level testbench (locked), generated cases, the clock gate testbench, scan and four-state testbenches |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, the floorplan and placement checks, and the per-corner timing |
-| `mk/` | Make fragments of the fill, views, pinout, power report and per-corner timing |
+| `mk/` | Make fragments of the fill, views, pinout, power report, per-corner timing, clock gate checks and spare audit |
 | `signoff/` | Sign-off configuration (`baguio.toml` with the B-pulse window, `baguio_bist.toml` and `baguio_idle.toml` for the other windows, `baguio_chip.toml` shared), locked limits and open items |
 | `scripts/` | Scan flush, four-state simulation, own checks, reports, content stamps, layout pictures |
 | `runs/` | Table of runs, a record of each run that decided something, and `signoff.csv` |
