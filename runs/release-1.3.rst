@@ -36,7 +36,13 @@ views in 6:
 
 The record was committed as 111604e. The release bars then ran with ``make
 signoff-release`` on the same build, from the clone moved to 111604e
-(started 23:24; its result is added below when it ends).
+(23:25 to 23:39):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 A plain ``make signoff`` then ran from a fresh clone of commit 111604e,
 which holds the record, beside the lock, with an empty build folder, at 8

@@ -27,8 +27,9 @@ clone of commit e6c2007 with an empty build folder, by `make signoff
 SIGNOFF_FLAGS=--record` in one command (1 h 42 min at 8 threads), and
 `runs/signoff.csv` holds its recorded figures. The release bars (`make signoff-release`, a run of
 their own on the same build, from the checkout that holds the record, commit
-111604e) and a plain `make signoff` from a fresh clone of 111604e were
-started after it; run record release-1.3 gives their results. The testbench
+111604e) also end in `SIGNOFF PASS`, with 30 checks passed, the lock and the
+record included. A plain `make signoff` from a fresh clone of 111604e was
+started after the record; run record release-1.3 gives its result. The testbench
 (`tb/baguio_tb.sv` and `tests/cases/`) is locked and passes unchanged on the
 RTL and on the final netlist.
 
