@@ -46,7 +46,23 @@ signoff-release`` on the same build, from the clone moved to 111604e
 
 A plain ``make signoff`` then ran from a fresh clone of commit 111604e,
 which holds the record, beside the lock, with an empty build folder, at 8
-threads (started 23:24; its result is added below when it ends).
+threads (23:24 to 01:06, 1 h 42 min, with the release bars and a CI run
+sharing the machine for part of it): the GDS by 00:13, the whole sign-off by
+00:52, with the same flow and sign-off figures as the release run (setup
++0.180 ns, hold +0.053 ns, 82.94 mW). It compared the record and passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own-checks: 9 passed
+   scan_shift_sim: PASS all 4 chains shift exactly their reported length (62 s)
+   xcheck_sim: PASS no control output unknown after reset on the netlist build/baguio/final.v (15 s)
+   signoff: SIGNOFF PASS, and every own check passed
+
+CI (``.ci/run`` on a clean clone of 793a1e8, empty HOME) ended in ``ci: 17
+passed, 0 failed`` in 17 minutes.
 
 After the record run, ``make power-report`` was started in the release clone
 with ``NUM_THREADS=4``. The thread count is part of every stage's stamp, so

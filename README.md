@@ -28,8 +28,9 @@ SIGNOFF_FLAGS=--record` in one command (1 h 42 min at 8 threads), and
 `runs/signoff.csv` holds its recorded figures. The release bars (`make signoff-release`, a run of
 their own on the same build, from the checkout that holds the record, commit
 111604e) also end in `SIGNOFF PASS`, with 30 checks passed, the lock and the
-record included. A plain `make signoff` from a fresh clone of 111604e was
-started after the record; run record release-1.3 gives its result. The testbench
+record included. A plain `make signoff` from a fresh clone of 111604e then
+passed as well: `SIGNOFF PASS` with 30 checks, the record compared (21 of
+21), and every own check passed (1 h 42 min). The testbench
 (`tb/baguio_tb.sv` and `tests/cases/`) is locked and passes unchanged on the
 RTL and on the final netlist.
 
@@ -52,7 +53,7 @@ change no part of the chip.
 | Mutants caught, all / control (locked testbench alone) | 85% / 70% | 90.0% (27 of 30) / 95.0% (19 of 20) | signoff mutants |
 | RTL line and branch coverage | 90% | 99.76% and 99.69% | signoff coverage |
 | Die area | 5.722 to 5.736 mm2 | 5.729 mm2 (2,393.5 um square) | signoff goals |
-| Core utilization | 52% at freeze | 53.0% (52.4% without spares in release 1.2) (frozen outline held) | utilization |
+| Core utilization | 52% at freeze | 53.0% (release 1.2: 52.4%), frozen outline held | utilization |
 | Setup slack, func, slow / typ / fast | 0 ns | +0.180 / +3.421 / +5.145 ns | signoff slack |
 | Setup slack, shift, slow | 0 ns | +3.974 ns | signoff slack |
 | Hold slack, func and shift, worst corner (fast) | 0 ns | +0.053 ns | signoff slack |
