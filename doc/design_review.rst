@@ -11,8 +11,11 @@ from the reading of the release 1.2 plan (clock gating) against the released
 RTL, the clock tree script and the records of release 1.1, and T1 to T5 from
 the reading of the release 1.3 plan (spare cells and the skew margin)
 against the records of release 1.2, its constraints and flow scripts and the
-kit's scan flop. All cases held,
-and the plan was fixed without easing a requirement. The fixes are in the
+kit's scan flop, and U1 to U5 from the reading of the release 1.4 plan (an
+offset-binary option in frame bit 41, made in the metal of release 1.3)
+against the released RTL, the scan and spare scripts, the sign-off
+configuration, the spare audit and sign-off's ``[frozen]`` check. All cases
+held, and the plan was fixed without easing a requirement. The fixes are in the
 Baguio-PC specification and the Baguio-PC interface, where you can look up
 the rules that the tests check.
 
@@ -25,6 +28,11 @@ release-1.3, which also made the layout checks named below. gates_restart,
 gates_bist_drain and gates_config are runs of the clock gate testbench,
 which sign-off counts for coverage and mutants, and the gate audit runs the
 locked testbench's runs with every unit and word gate replaced by a wire.
+In rows U1 to U5, ``equiv``, ``rtl``, ``crossings``, ``frozen`` and ``lock``
+are checks of the sign-off level ``baguio_eco``. scan-sim and spare-audit are
+make targets that signoff-eco runs on the changed chip, and eco-start-check
+runs ahead of the change. A target whose name ends in ``-bad`` passes only
+when its check fails on a damaged copy.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +368,78 @@ locked testbench's runs with every unit and word gate replaced by a wire.
        integration notes say how a change mends antennas and hold with them
        or with a higher metal layer.
      - spare-audit (cluster contents) on the final layout (release-1.3)
+   * - U1
+     - ``sample_i`` loads only when a pop is due, so the Q net of its bit 13
+       also feeds the register's own hold path and the ``SCD`` pin of the
+       next flop in its chain. With every load on the XOR and ``adc_format``
+       at 1, bit 13 toggles in each cycle without a pop, which ``equiv`` and
+       ``rtl`` reject as a next-state difference. In shift mode the unwritten
+       holding bit is X, so the chain bit after ``sample_i[13]`` turns X in
+       the scan flush.
+     - serious
+     - Only the loads inside DC removal move to the XOR output, for I and for
+       Q. DC removal also reads bit 13 through an inverter that the hold path
+       shares, so a spare inverter after the XOR takes the inverted DC removal
+       loads and the shared inverter stays on the register.
+     - ``eco/eco_connect.py``, which sorts each load by the registers that it
+       reaches, moves only those in DC removal and stops on any other shared
+       load; ``equiv`` and ``rtl``; scan-sim on the changed netlist in
+       signoff-eco
+   * - U2
+     - The qualified crossing names ``u_core.u_ring.holding_config``, and the
+       new holding bit is a spare flop, so its path into the pending bit
+       matches no ``[[crossing]]`` entry and the crossings check fails.
+     - serious
+     - The configuration of ``baguio_eco`` adds ``spare_2_1_ff_0`` to the
+       holding register's qualified crossing, with the same reason.
+     - the qualified crossing entry of ``baguio_eco`` and its ``crossings``
+       check
+   * - U3
+     - The spare audit requires every spare input on a tie, every output
+       open, each flop's clock on its cluster gate and no spare pin on a scan
+       net, and it runs among the own checks of ``make signoff``, which must
+       pass. Every cell that the change uses breaks one of these rules.
+     - serious
+     - On the changed chip the audit reads the used cells with the net of
+       each pin (``eco/cells.tsv``, the table that the build checks against
+       the query of ``eco/eco_connect.py``), judges those by their listed
+       nets and every other spare by the rules of release 1.3.
+     - spare-audit with ``SPARE_USED`` in the own checks of signoff-eco;
+       spare-audit-used-bad (a listed pin moved to a register's output, a
+       row naming a missing cell, a row naming a missing pin)
+   * - U4
+     - ``[frozen]`` compares the shapes of every net on each held layer.
+       Rerouting a net whose pins change destroys its whole wiring, so a
+       tapped net with a Metal4 or Metal5 segment (a load select, a reset
+       or a clock leaf) loses it, and a fallback onto Metal4 fails
+       ``layer/Via3`` and ``layer/Metal4``.
+     - serious
+     - Every net that only gains a pin keeps its wires, and only the new
+       branches are routed, on Metal1 to Metal3. A net that loses loads is
+       rerouted whole only where its wire has nothing above Metal3 (the I
+       channel's sample nets). Otherwise it is cut on one Metal3 segment and
+       the moved loads keep their old wires, Metal4 and Metal5 included (the
+       Q channel's). A net that falls back to Metal4 is listed under
+       ``except`` with its reason, and the documents count the masks again.
+     - ``frozen`` with Via3 to TopMetal2 held; ``eco/eco_branches.py``, which
+       routes only the branch pins in a scratch copy with the old wires as
+       fixed shapes and stops on a rerouted net with wires above Metal3;
+       ``eco/eco_splice.py``, which appends the branches and checks their
+       spacing to every other net and that each changed net joins all its
+       pins
+   * - U5
+     - make takes the RTL list from ``design.json``, and the Makefile sets
+       the synthesis and outline settings, none of them locked. An edit for
+       the ECO level would rebuild release 1.3 from the patched RTL, and
+       ``[frozen]`` would still pass against that start.
+     - serious
+     - ``design.json`` is locked with ``rtl/``, ``constraints/`` and the
+       flow's stage scripts, the ECO level has a design description of its
+       own, and the rebuilt start is compared with a committed fingerprint
+       of release 1.3's final database before the change begins.
+     - ``lock`` with ``design.json`` locked; ``eco/design.json``;
+       eco-start-check ahead of ``eco/eco_connect.py``; eco-start-check-bad
+       (a cell moved by one site and a wire segment shifted by one track)
 
 Directed tests
 --------------

@@ -149,7 +149,9 @@ ADC
 ~~~
 
 Each half of a sample is captured on the opposite edge of ``adc_clk``, 12.5 ns
-after the edge that launched it. Samples are 14-bit two's complement.
+after the edge that launched it. Samples are 14-bit two's complement. From
+release 1.4 the chip also takes offset binary when you set ``adc_format``
+(frame bit 41) to 1 (Baguio-PC interface, section ADC format).
 
 ``trig`` must stay high for at least two ``adc_clk`` periods and low for at
 least two periods before its next rising edge. Sample 0 of a pulse is the pair
@@ -324,24 +326,103 @@ To make a change:
    connect it to the new signal, and connect the outputs that you use. Inputs
    that you leave alone stay tied low, and outputs stay open. A logic 1 comes
    from a spare inverter whose input stays tied.
-#. Clock a new flop of the core clock from its cluster gate, which already
-   drives both flops of the cluster. Connect the gate's ``GATE`` pin to the
-   flop's enable, or to a logic 1 for a free-running flop, and leave ``SCE``
-   tied low. Connect ``GATE`` of ``spare_clock_gate``, beside the fourth
-   trunk buffer, to a logic 1 as well, which starts the spare clock tree
-   (about 0.8 mW). Connect ``RESET_B`` to the reset of the unit that the flop
-   joins, or to a logic 1.
-#. A flop of the ADC or ring domain takes its clock from a leaf net of that
-   domain's tree instead, and its arrival must stay within that domain's
-   limits.
+#. Clock a new flop of the core clock from a leaf net of the ungated
+   ``core_clk`` tree (``clknet_leaf_N_core_clk_pad_regs``) that has fewer
+   than 8 loads, and take its ``CLK`` pin off the cluster's gated clock net.
+   Do not use the cluster gate. Opening ``spare_clock_gate`` starts the
+   whole spare tree, which draws about 0.8 mW (run record clocks-03) for a
+   few flops. A leaf with fewer than 8 loads leaves room under the fanout
+   limit, and its arrival lies within the spread of the ungated registers.
+#. A flop of the ADC or ring domain likewise takes a leaf net of that
+   domain's tree, and its arrival must stay within that domain's limits.
+#. Connect ``RESET_B`` to a net with fewer than 8 loads of the reset tree of
+   the registers that the flop joins, or hold it high with a spare inverter
+   off its tie. Leave ``SCE`` tied low.
+#. A load select or another widely used signal is usually a buffer tree.
+   Tap the net of that tree nearest the new pin that has fewer than 8 loads.
+#. Connect a multiplexer's inputs by the polarity that its select has in the
+   existing logic, which you can find by evaluating the D input of a register
+   that the same signal loads. A load signal can be active low, as the copy
+   strobe of the pending configuration is.
+#. Name the output net of a new flop after its register in the patched RTL,
+   so that the equivalence check pairs the two.
 #. Mend an antenna violation of a new long route with one of the cluster's
    ``sg13g2_antennanp`` diodes on the input's net near the gate, or by
    jumping to a higher metal layer near the pin. Mend a hold miss with the
    cluster's ``sg13g2_dlygate4sd3_1`` delay cell or its buffer in the data
    path.
 
-The spare flops are not in the scan chains, so a register that a change adds
-is not scanned.
+When you insert logic behind a register, move only the loads that need the
+new value. The register's own hold path and its scan connection stay on its
+output, because moving them would change the register's next state and put
+an unscanned flop into the chain (Baguio-PC design review, U1). The spare
+flops are not in the scan chains, so a register that a change adds is not
+scanned.
+
+A net that only gains a pin keeps its wire and gets one new branch. A net
+that loses loads to a new net is parted in one of two ways. If its wire has
+nothing above Metal3, reroute the old and the new net whole on Metal1 to
+Metal3. Otherwise cut the wire on one Metal3 segment that parts the moving
+loads from the rest, and leave a stub on each side long enough for Metal3's
+minimum area. The moved loads then keep their old wires, Metal4 and Metal5
+included.
+
+Change flow of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``adc_format`` in this way, and it is the chip that is
+handed off. Its cells, nets and targets are given in the Baguio-PC
+specification, section Metal-only change (release 1.4). The change is a
+script on release 1.3's final database. ``make eco-chip`` rebuilds that
+database from the frozen sources where needed, runs the steps below and
+writes into ``build/baguio_eco``.
+
+#. The start check (``make eco-start-check``) fingerprints
+   ``build/baguio/final.odb`` with ``scripts/db_fingerprint.tcl`` and
+   compares it with ``eco/release-1.3.fingerprint``, item by item: the
+   outline, the instances with their masters and places, the connectivity,
+   the ports, and the wires, vias, special wires and fill of each layer. Any
+   difference stops the change. Give ``ECO_START_DETAIL`` a folder to keep
+   the sorted lines of each item, so that you can find the difference with
+   diff.
+#. ``eco/eco_connect.py`` finds the spare cells and the nets to tap by query
+   on that database, wires the cells, and splits each net whose loads move.
+   The make rule stops if the cells and pin nets that it found differ from
+   ``eco/cells.tsv``, the table that sign-off and the spare audit read.
+#. ``eco/eco_branches.py`` routes the branches on Metal1 to Metal3 in a
+   scratch copy of the database. There each changed net keeps only the pins
+   to be joined, and its old wires stay as fixed shapes that every branch
+   keeps clear of. A neighbour that the router moves is taken over whole if
+   it moved only on Metal1 to Metal3.
+#. ``eco/eco_splice.py`` appends the branches to the changed nets. It checks
+   that no new wire comes closer than the layer's spacing to a wire of any
+   other net and that each changed net joins all its pins in one piece, and
+   lists the changed nets in ``reports/eco_nets.tsv``.
+#. The final stage writes the database, DEF, netlist and parasitics, and the
+   GDS is streamed with the kit's seal ring.
+#. ``eco/eco_fill.py`` copies release 1.3's fill into the new GDS. On Metal1
+   to Metal3 it leaves out every fill shape within 0.42 um of a wire that
+   the change drew, and it adds no fill. ``reports/eco_fill.tsv`` counts the
+   shapes kept and left out on each layer.
+
+What the change holds is checked by the sign-off level ``baguio_eco``: the
+ports, pins, pin order, outline, placement, base layers and clock tree, and
+every shape on Via3 and the layers above it. Only Metal1, Via1, Metal2, Via2
+and Metal3 change, five masks in all. Every net that only gains a pin keeps
+its wires. The sample nets of the I channel are rerouted whole within Metal1
+to Metal3, and those of the Q channel are cut on Metal3. A net that cannot be
+routed within Metal3 may use Metal4 and Via3, and is then listed under
+``except`` in ``[frozen]`` with its reason. Of the used cells only the three
+flops are listed there, because the clock tree comparison lists them as new
+sinks. No kept item lists the other nine, and sign-off fails on an
+``except`` name that matches no change, so they are left out.
+
+``make signoff`` signs off both levels, release 1.3 and then release 1.4,
+and ``make signoff-eco`` the change alone. Its views are written into
+``build/views_eco``. ``make eco-bench-netlist`` runs the ADC format testbench
+on the changed chip's final netlist, and sign-off's gatesim item
+``final/test=bist`` of ``baguio_eco`` shows BIST on that netlist. The three flops that hold ``adc_format`` are not in the
+scan chains, so the chains keep the lengths listed under Scan test.
 
 Hand-off views
 --------------
@@ -379,7 +460,11 @@ The whole sign-off of run release-1.3 passed. These limitations remain.
   patterns are delivered, because no test pattern generator is installed on
   the build machine.
 - A register that a metal-only change adds from a spare flop is not in the
-  scan chains.
+  scan chains. In release 1.4 these are the holding, pending and active bits
+  of ``adc_format``.
+- Release 1.4 has so far been built and run through sign-off on the
+  development build only. Its record run from a fresh clone, the release bars
+  and a plain ``make signoff`` from a clean clone are still to be made.
 - The BIST failure path (``bist_state`` 3) is not reached in simulation,
   because no input at the pins can make the fault-free macro models return a
   wrong word.

@@ -41,7 +41,7 @@ Every signal pin is a 3.3 V pad on the kit's I/O ring. Inputs are
    * - ``adc_data[13:0]``
      - west
      - in
-     - I after the rising edge of ``adc_clk``, Q after the falling edge, two's complement.
+     - I after the rising edge of ``adc_clk``, Q after the falling edge, two's complement or offset binary (see ADC format).
    * - ``trig``
      - south
      - in
@@ -104,8 +104,9 @@ ADC input
 The ADC launches sample *k* as I(k) on ``adc_data`` after a rising edge of
 ``adc_clk`` and Q(k) after the following falling edge. Each half is captured
 on the opposite edge beside its pad, and the pair is written into a 16-word
-FIFO that crosses into the core clock domain. Samples are 14-bit two's
-complement.
+FIFO that crosses into the core clock domain. Samples are 14-bit words in
+two's complement, or in offset binary when ``adc_format`` is 1 (see ADC
+format).
 
 Trigger
 ~~~~~~~
@@ -176,9 +177,9 @@ Configuration changes
 
 A configuration written through the ring is copied into the core within
 1 us and is held there as the pending configuration. It becomes active only
-when a bearing starts, so every pulse of a bearing uses one configuration. A
-bearing restart or BIST start command in the same write acts as soon as the
-core has the copy.
+when a bearing starts, so every pulse of a bearing uses one configuration
+and one sample format. A bearing restart or BIST start command in the same
+write acts as soon as the core has the copy.
 
 A bearing restart stops a running sweep at once, without counting it as
 aborted, abandons the bearing and sets the pulse flag to A. It does not stop
@@ -330,8 +331,12 @@ The bit positions below are for the frame; T stands for ``TAPS``.
      - 40
      - 0
      - 0 for the integrated magnitude, 1 for the tracker phase
+   * - ``adc_format``
+     - 41
+     - 0
+     - Sample format at the ADC pins, 0 for two's complement and 1 for offset binary (see ADC format)
    * - reserved
-     - 47:41
+     - 47:42
      - 0
      - Write 0
    * - ``code_a``
@@ -351,6 +356,69 @@ Chip 0 is the first chip transmitted. Chips at or above L are not used. The
 default codes are a 64-chip Golay pair, code A ``0x474847b7b8b747b7`` and code
 B ``0xb8b7b848b8b747b7`` in bits 63 to 0, with any bits above 63 zero. The
 defaults are held by the core after a core reset until the next write.
+
+ADC format
+~~~~~~~~~~
+
+``adc_format`` tells the chip how the ADC codes its samples. With 1 the core
+inverts bit 13 of each I and each Q word before DC offset removal, which
+turns offset binary into two's complement. Everything after that point is
+the same for both formats, so a bearing of offset-binary samples with
+``adc_format`` at 1 gives exactly the display words of the same samples in
+two's complement with ``adc_format`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - ``adc_format``
+     - Format
+     - Value of the 14-bit word w at ``adc_data``
+   * - 0
+     - two's complement
+     - w read as a signed number, -8192 to 8191
+   * - 1
+     - offset binary
+     - w - 8192, with w read as an unsigned number (0 reads as -8192, 8192 as 0)
+
+The field travels like every other configuration field. An accepted write
+loads it into the holding register, the core copies it into its pending
+configuration within 1 us, and it becomes active at the next bearing start.
+A bearing in progress keeps its format to its end, whenever the write
+arrives. After a load, frame bit 41 reads the holding register, which is the
+written value after an accepted write and the previous value after a read or
+a refused write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Copy
+     - ``core_rst_n``
+     - ``ring_rst_n``
+   * - Frame bit 41
+     - kept
+     - cleared to 0, reads the holding register again after the next load
+   * - Holding register
+     - kept
+     - kept
+   * - Core's pending copy
+     - cleared to 0
+     - kept
+   * - Core's active copy, used by the sweeps
+     - cleared to 0
+     - kept
+
+The holding register has no reset, so the field reads back an undefined value
+until the first write after power-up, like the other fields. After a core
+reset a read can still return 1 while the core takes two's complement, because
+a read shows the holding register and not the core's copy. ``loaded`` then
+reads 0 until you write the configuration again.
+
+Releases up to 1.3 hold bit 41 reserved. It reads 0, a write of 1 is ignored,
+and the samples are always taken as two's complement. A host that must work
+with both can write 1 and read the field back. A 1 that reads back as 0
+after an accepted write marks a chip without the option.
 
 Status word
 ~~~~~~~~~~~

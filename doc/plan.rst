@@ -164,6 +164,13 @@ A sweep reads the samples x(t) = (x\ :sub:`I`\ (t), x\ :sub:`Q`\ (t)) for
 t = 0 to N + T - 2, where x(0) is the tagged sample. Samples are 14-bit two's
 complement.
 
+With ``adc_format`` at 1 the 14-bit words w(t) at the pins are offset binary.
+The FIFO and the sample registers in sweep control hold them as they arrive,
+and the core inverts bit 13 of each I and Q word on its way from the sample
+register to DC removal, so that x(t) = w(t) - 8192 with w(t) read as an
+unsigned number. ``adc_format`` belongs to the active configuration, so it
+changes only at a bearing start, together with the other fields.
+
 DC offset removal
 ~~~~~~~~~~~~~~~~~
 
@@ -736,6 +743,504 @@ toggle. The timer carries a tie cell's constant through a gate, so in
 sign-off's timing the spare flops have no clock. The clock tree script and
 the own skew check take the spare gates' enables off their ties in their own
 sessions, to measure the arrival that the flops get once a change uses them.
+
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 adds the configuration field ``adc_format`` in frame bit 41, so
+that the chip can take an ADC that delivers offset binary. The change is made
+in the metal and via layers alone, on release 1.3's final database as make
+rebuilds it, with the spare cells of section Spare cells. Every cell, filler and
+diode stays where it is, and no cell is added, moved or resized. What the
+field does at the pins is given in the Baguio-PC interface, section ADC
+format, and where it acts in the data path in section Samples.
+
+Logic
+~~~~~
+
+The RTL change is a patch (``eco/rtl.patch``) that make applies to a copy of
+the frozen RTL, with the model's patch (``eco/model.patch``) beside it.
+``config_t`` gains ``adc_format`` as its most significant member, so every
+older field keeps its bit indices and its register names in the netlist.
+``ctrl_ring`` loads frame bit 41 into the holding register at an accepted
+write and reloads the frame bit from the register's next value, as it does
+for the other fields. ``baguio_core`` feeds ``dc_remove`` with bit 13 of
+``sample_i`` and ``sample_q`` XOR ``config_active.adc_format``. The sample
+registers are unchanged.
+
+In the layout the field takes three flops with a load multiplexer each, a
+multiplexer in the frame's reload path, and an XOR and an inverter for each of
+I and Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 24 20
+
+   * - Bit
+     - Spare cells
+     - Loaded
+     - Clock
+     - Reset
+   * - holding
+     - ``spare_2_1_ff_0``, ``spare_2_1_mux2``
+     - at an accepted write, from frame bit 41
+     - ``ring_clk`` leaf ``clknet_leaf_45_u_core.ring_clk_int``
+     - none, ``RESET_B`` held high by ``spare_2_1_inv_0`` off its tie
+   * - pending
+     - ``spare_2_2_ff_0``, ``spare_2_2_mux2``
+     - when the core sees the toggle, from the holding bit
+     - ungated leaf ``clknet_leaf_35_core_clk_pad_regs``
+     - ``net14470`` of the ``u_core.core_rst_sync_n`` reset tree
+   * - active
+     - ``spare_1_2_ff_0``, ``spare_1_2_mux2``
+     - at a bearing start, from the pending bit
+     - ungated leaf ``clknet_leaf_15_core_clk_pad_regs``
+     - ``net14108`` of the same tree
+
+The flops' output nets carry the names of the patched RTL's registers:
+``u_core.holding_config[165]``, ``u_core.config_pending[165]`` and
+``u_core.config_active[165]``. Bit 165 of ``config_t`` is ``adc_format``. With
+these names the equivalence check pairs each flop with its register in the
+synthesis of the patched RTL.
+
+Each multiplexer is selected by the signal that loads the register of release
+1.3 beside it. Every one of these signals is a buffer tree, and the
+multiplexer's select taps the net of the tree that lies nearest to it and has
+fewer than 8 loads.
+
+The multiplexer inputs follow the polarity of each select in the frozen
+logic. ``eco/eco_connect.py`` finds it by evaluating the D input of a
+configuration register of release 1.3 from the kit's Liberty functions, for
+both values of the select. The copy strobe is active low (the pending
+registers hold while it is 1), and the other three selects are active high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 12 18 18
+
+   * - Multiplexer
+     - Select
+     - Net tapped
+     - S to load
+     - A0
+     - A1
+   * - ``spare_2_1_mux2``
+     - accept
+     - ``net11555``
+     - 1
+     - holding bit (hold)
+     - frame bit 41
+   * - ``spare_3_1_mux2``
+     - ``ring_load``
+     - ``net15050``
+     - 1
+     - frame bit 42 (shift)
+     - holding multiplexer output
+   * - ``spare_2_2_mux2``
+     - copy strobe
+     - ``net14744``
+     - 0
+     - holding bit
+     - pending bit (hold)
+   * - ``spare_1_2_mux2``
+     - bearing start
+     - ``net14952``
+     - 1
+     - active bit (hold)
+     - pending bit
+
+An earlier version of the script took every select as active high, which
+swapped the inputs of the pending multiplexer. On that development build the
+locked testbench's workload failed in sign-off's netlist simulation and the
+equivalence check failed (run record adc-format-01).
+
+Frame bit 41 was driven by a ``sg13g2_nor2b_1`` (``_50235_``) that shifts bit
+42 in and loads 0 at ``ring_load``. ``spare_3_1_mux2`` now drives
+``frame[41]/D``. At ``ring_load`` it reloads the holding multiplexer's output,
+which is the holding bit after the load and so the value that a read returns.
+The nor2b stays in place with its output open, and the frame flop keeps its
+place in its scan chain.
+
+The synthesized DC removal reads bit 13 of each sample both directly and
+through an inverter that the sample register's own hold path shares.
+``spare_0_2_xor2`` (I) and ``spare_1_2_xor2`` (Q) take bit 13 and the active
+bit. Each XOR output takes the direct loads in DC removal, and the spare
+inverter after it (``spare_0_2_inv_1``, ``spare_1_2_inv_1``) takes the
+inverted ones. The hold path, through the shared inverter, and the scan
+connection to the next flop's ``SCD`` pin stay on the register output. The
+sample register therefore still loads only when a pop is due, and no chain
+passes through an XOR whose other input comes from an unscanned flop
+(Baguio-PC design review, U1).
+
+Cells and places
+~~~~~~~~~~~~~~~~
+
+The change uses 12 spare cells in five clusters. Places are the cells'
+placement origins in die coordinates. ``eco/cells.tsv`` lists every signal pin
+of these cells with its net, and the build stops when the cells and nets that
+``eco/eco_connect.py`` finds by query differ from that table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Cell
+     - Master
+     - Place (um)
+     - Use
+   * - ``spare_2_1_ff_0``
+     - ``sg13g2_dfrbp_1``
+     - 859.20, 665.28
+     - holding bit
+   * - ``spare_2_1_mux2``
+     - ``sg13g2_mux2_1``
+     - 885.12, 665.28
+     - holding bit load, select accept
+   * - ``spare_2_1_inv_0``
+     - ``sg13g2_inv_1``
+     - 880.80, 669.06
+     - holds the holding bit's ``RESET_B`` high
+   * - ``spare_3_1_mux2``
+     - ``sg13g2_mux2_1``
+     - 1094.88, 665.28
+     - frame bit 41 reload, select ``ring_load``
+   * - ``spare_2_2_ff_0``
+     - ``sg13g2_dfrbp_1``
+     - 859.20, 876.96
+     - pending bit
+   * - ``spare_2_2_mux2``
+     - ``sg13g2_mux2_1``
+     - 885.12, 876.96
+     - pending bit load, select copy strobe
+   * - ``spare_1_2_ff_0``
+     - ``sg13g2_dfrbp_1``
+     - 648.96, 876.96
+     - active bit
+   * - ``spare_1_2_mux2``
+     - ``sg13g2_mux2_1``
+     - 674.88, 876.96
+     - active bit load, select bearing start
+   * - ``spare_0_2_xor2``
+     - ``sg13g2_xor2_1``
+     - 464.64, 880.74
+     - I bit 13 to DC removal (``adc_format_sample_i``)
+   * - ``spare_0_2_inv_1``
+     - ``sg13g2_inv_1``
+     - 461.28, 876.96
+     - I bit 13 inverted to DC removal (``adc_format_sample_i_n``)
+   * - ``spare_1_2_xor2``
+     - ``sg13g2_xor2_1``
+     - 674.40, 880.74
+     - Q bit 13 to DC removal (``adc_format_sample_q``)
+   * - ``spare_1_2_inv_1``
+     - ``sg13g2_inv_1``
+     - 671.04, 876.96
+     - Q bit 13 inverted to DC removal (``adc_format_sample_q_n``)
+
+Nets
+~~~~
+
+The change creates 12 nets, the three flop outputs named above and nine nets
+named ``adc_format_*``. The nets in the table below only gain a pin. They keep
+their wires, and the change adds one branch to each. Each had fewer than 8
+loads before the change, so the new pin keeps it within the fanout limit of
+8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 10 36
+
+   * - Net
+     - Signal
+     - Loads
+     - New pin
+   * - ``clknet_leaf_45_u_core.ring_clk_int``
+     - ``ring_clk`` leaf
+     - 5
+     - ``spare_2_1_ff_0/CLK``
+   * - ``clknet_leaf_35_core_clk_pad_regs``
+     - ``core_clk`` leaf
+     - 4
+     - ``spare_2_2_ff_0/CLK``
+   * - ``clknet_leaf_15_core_clk_pad_regs``
+     - ``core_clk`` leaf
+     - 4
+     - ``spare_1_2_ff_0/CLK``
+   * - ``net11555``
+     - accept
+     - 6
+     - ``spare_2_1_mux2/S``
+   * - ``net15050``
+     - ``ring_load``
+     - 7
+     - ``spare_3_1_mux2/S``
+   * - ``net14744``
+     - copy strobe
+     - 7
+     - ``spare_2_2_mux2/S``
+   * - ``net14952``
+     - bearing start
+     - 6
+     - ``spare_1_2_mux2/S``
+   * - ``net14470``
+     - core reset
+     - 7
+     - ``spare_2_2_ff_0/RESET_B``
+   * - ``net14108``
+     - core reset
+     - 7
+     - ``spare_1_2_ff_0/RESET_B``
+   * - ``u_core.u_ring.frame[41]$_DFF_PN0_.Q``
+     - frame bit 41
+     - 2
+     - ``spare_2_1_mux2/A1``
+   * - ``u_core.u_ring.frame[42]$_DFF_PN0_.Q``
+     - frame bit 42
+     - 2
+     - ``spare_3_1_mux2/A0``
+
+The direct and the inverted bit 13 net of each channel lose their loads in
+DC removal to a new net. How the old wire is parted depends on the layers
+that it uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Net
+     - Loads moved to
+     - Top layer
+     - Change to the wire
+   * - ``u_core.sample_i[13]``
+     - ``adc_format_sample_i``, 4 loads
+     - Metal3
+     - old and new net rerouted whole
+   * - ``_20409_``
+     - ``adc_format_sample_i_n``, 2 loads
+     - Metal3
+     - old and new net rerouted whole
+   * - ``u_core.sample_q[13]``
+     - ``adc_format_sample_q``, 3 loads
+     - Metal5
+     - Metal3 segment removed at y 897.96, x 540.48 to 543.84
+   * - ``_20533_``
+     - ``adc_format_sample_q_n``, 3 loads
+     - Metal4
+     - Metal3 segment removed at y 898.80, x 535.20 to 544.32
+
+The I channel's old wires have nothing above Metal3, so the old and the new
+nets are both rerouted whole on Metal1 to Metal3. The Q channel's wires reach
+Metal4 and Metal5, so each is cut on a single Metal3 segment that parts the
+moving loads from those that stay. Each side of the cut keeps a stub of 0.55
+um of that segment, enough for Metal3's minimum area of 0.144 um\ :sup:`2`.
+The wire on the side of the driver stays with the old net, and the piece cut
+off goes to the new net, so the moved loads keep their old wires, Metal4 and
+Metal5 included. The rule that tapped nets keep their wires therefore holds
+for every net that only gains a pin. The I channel's sample nets are the
+exception, rerouted whole within Metal1 to Metal3.
+
+The old D net of frame bit 41 (``_33281_``) loses its wire. The tie nets and
+gated clock nets of the used clusters lose the pins of the used cells and are
+routed again. This is allowed only because their wires lie on Metal1 to
+Metal3, and ``eco/eco_branches.py`` stops on a net that loses pins and has
+wires above Metal3.
+
+``eco/eco_branches.py`` routes the branches in a scratch copy of the
+connected database, in which each changed net keeps only the pins to be
+joined. Its old wires within 1.5 um of those pins become fixed special wires
+of the net itself, which the branch may join, and the rest become fixed
+special wires of a shadow net. Every branch therefore keeps clear of the old
+wires. Every net is guided on Metal1 to Metal3, guides above Metal3 are
+dropped, and the detailed router routes only the nets without wires. Where
+the router moves a neighbour to make room, the change takes that neighbour
+over whole if it moved only on Metal1 to Metal3, and stops otherwise.
+``eco/eco_splice.py`` appends the branches to the connected database. It
+checks that no new wire comes closer than the layer's spacing to a wire of
+any other net, and that each changed net joins all its pins in one piece.
+
+The new wires lie on Metal1 to Metal3 with Via1 and Via2. Via3 and every layer
+above it are held, so the change costs five masks: Metal1, Via1, Metal2, Via2
+and Metal3. The scripts stop on any new wire above Metal3. If a branch cannot
+be routed within Metal3 after three attempts, Metal4 and Via3 may change for
+that net alone. The net is then listed under ``except`` in ``[frozen]`` with
+its reason, and the mask count is stated again here.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending and active bits take leaves of the ungated ``core_clk`` tree
+rather than their cluster gates. Opening ``spare_clock_gate`` would start the
+whole spare tree, which draws about 0.8 mW (run record clocks-03) for two
+flops. Each leaf had fewer than 8 loads, so it stays within the fanout limit,
+and its arrival lies within the spread of the ungated sinks. The holding bit
+takes a ``ring_clk`` leaf in the same way. Each of the three flops leaves its
+cluster's gated clock net (``spare_C_R_gclk``).
+
+The holding bit has no reset, like the rest of the holding register. The
+pending and active bits are reset from the buffer tree of
+``u_core.core_rst_sync_n``, which resets the configuration registers. Each
+takes the net of that tree nearest to it with fewer than 8 loads. The holding
+bit crosses into the pending bit under the toggle, like the holding register,
+so the qualified crossing of the holding register names ``spare_2_1_ff_0`` as
+well (Baguio-PC design review, U2), and the 8 ns bound applies to it.
+
+The three new flops are not in the scan chains. In shift mode the holding bit
+runs on ``core_clk`` through the ring's ``clock_mux`` but is not written by
+the flush, so its value stays unknown. No scan path passes through the
+cells of the change.
+
+Build
+~~~~~
+
+The change is built from the rebuilt release 1.3 database
+(``build/baguio/final.odb``) into ``build/baguio_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``make eco-sources``
+     - Copies ``rtl/`` and ``model/`` to ``build/eco/src`` and applies both
+       patches. A hunk that needs an offset or fuzz stops it
+       (``eco-sources-bad``).
+   * - ``make eco-cases-check``
+     - Writes every committed case set again from the patched model. With
+       ``adc_format`` at 0 the locked cases and the clock gate cases must
+       come out byte for byte (``eco-cases-check-bad``).
+   * - ``make eco-bench``
+     - Runs the five cases of ``adc_format_tb`` on the patched RTL.
+       ``eco-bench-bad`` must see every case fail on the frozen RTL, on
+       ``adc_format`` alone.
+   * - ``make eco-verify``
+     - Runs sign-off's lock, design and bench checks of ``baguio_eco``.
+   * - ``make eco-start-check``
+     - Compares the start database with ``eco/release-1.3.fingerprint``
+       (``eco-start-check-bad``).
+   * - ``make eco-synth``
+     - Synthesizes the patched RTL, the equivalence reference of
+       ``baguio_eco``.
+   * - ``make eco-chip``
+     - Runs the start check, ``eco/eco_connect.py``,
+       ``eco/eco_branches.py``, ``eco/eco_splice.py`` and the final stage,
+       writes the GDS with the kit's seal ring and ``eco/eco_fill.py``'s
+       fill, and synthesizes the patched RTL.
+   * - ``make eco-bench-netlist``
+     - Runs the five cases of ``adc_format_tb`` with Icarus on the changed
+       chip's final netlist (``build/baguio_eco/final.v``), at zero delay on
+       the kit's cell models. ``eco-bench-netlist-bad`` must see every case
+       fail on the netlist of release 1.3, on ``adc_format`` alone.
+   * - ``make signoff-eco``
+     - Signs off ``baguio_eco`` with its BIST and idle power runs, its own
+       checks, the scan flush, the four-state simulation and the views
+       (``build/views_eco``).
+
+``eco_connect.py`` writes the changes that it made to
+``reports/eco_plan.json``, which ``eco_branches.py`` reads, and
+``eco_splice.py`` lists the changed nets in ``reports/eco_nets.tsv``.
+``eco_fill.py`` copies release 1.3's fill and leaves out, on Metal1 to
+Metal3, every fill shape within 0.42 um of a new wire. Fill on the held
+layers is unchanged.
+
+Sign-off
+~~~~~~~~
+
+The change is judged by its own sign-off level, ``baguio_eco``, which includes
+the same locked limits as ``baguio``. Its design description
+(``eco/design.json``) lists the patched copy of the RTL and model, and its
+equivalence reference is the synthesis of that copy, so ``equiv`` and
+``rtl`` compare the changed netlist with the patched RTL. Its ``[frozen]``
+table starts from ``build/baguio/final.odb``, keeps the ports, pins, pin
+order, outline, placement, base layers and clock tree, and holds Via3,
+Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Of the used
+cells only the three flops are listed under ``except``, with their reason,
+because the clock tree comparison lists them as new sinks. No kept item lists
+the other nine, and sign-off fails on an ``except`` name that matches no
+change, so they are left out.
+
+The locked testbench runs on the patched RTL (``bench``) and, every case
+included, on the changed chip's final netlist (``gatesim``). BIST on that
+netlist is shown by the gatesim item ``final/test=bist`` of ``baguio_eco``.
+The clock gate testbench and ``adc_format_tb`` are extra benches of the
+level, which count for coverage and mutants.
+
+Two own checks changed with the release. The spare audit reads
+``eco/cells.tsv`` (``SPARE_USED``) and judges the used cells by the nets
+listed there and every other spare by the rules of release 1.3
+(``spare-audit-used-bad``). ``gate-slack`` refuses a SPEF whose names do not
+match the database (``gate-slack-spef-bad``). ``read_spef`` only warns about
+a name that it cannot find, so the changed netlist could otherwise be timed on
+release 1.3's parasitics without a failure.
+
+``make signoff`` rebuilds and signs off ``baguio`` (release 1.3) and then
+``baguio_eco`` (release 1.4), which is the chip that is handed off.
+``make signoff-release`` applies the release bars at both levels.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench packs every frame from its named fields, so its writes
+carry 0 in bit 41, and it must pass unchanged on the patched RTL and the
+changed netlist. The ADC format testbench (``eco/tests/adc_format_tb.sv``)
+drives the pins like the locked one and compares every display word and
+every ring read with the patched model. Its cases come from
+``eco/tests/gen_adc_format_cases.py``. ``make eco-bench`` runs them on the
+patched RTL and ``make eco-bench-netlist`` on the changed chip's final
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it shows
+   * - offset_binary
+     - A bearing of samples in two's complement with ``adc_format`` at 0, and
+       the same samples in offset binary with ``adc_format`` at 1, give the
+       same display words. One pair of bearings carries clutter and a
+       target, the other full-scale samples with both ends of the range.
+   * - mid_bearing
+     - A write of 1 in the middle of pulse B0, and of 0 in the middle of
+       pulse A1, leaves the running bearing in its format. The next bearing
+       takes the new one.
+   * - readback
+     - The field reads back 1 after a write of 1 and 0 after a write of 0.
+       A write refused during a core reset leaves the holding bit as it was,
+       in both directions, and the next accepted write sets the core's copy.
+   * - resets_core
+     - A core reset alone in the last B pulse, while a read shifts out,
+       returns the core to two's complement while the ring still holds 1.
+       A write of 1 in the first accepted ring cycle after a core reset takes
+       effect.
+   * - resets_ring
+     - A ring reset alone in pulse B0 and during a transfer leaves the core
+       at 1. A write from the first accepted ring edge after a ring reset
+       takes effect.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every check of sign-off must pass at both levels, and every figure that
+release 1.3 meets must still be met. So far release 1.4 has been built and
+run through sign-off on the development build only. The record run from a
+fresh clone, the release bars and a plain ``make signoff`` from a clean clone
+are still to be made. The table gives the targets that the change adds.
+Skew is taken over the functional ``core_clk`` sinks at the worst corner, as
+the own clock check measures it.
+
+===================================  =================  ===========  ==========================
+Figure                               Target             Release 1.3  Release 1.4
+===================================  =================  ===========  ==========================
+Power, last B pulse                  82.74 to 83.14 mW  82.94 mW     @@eco_power_bpulse_mw@@ mW
+Power, BIST interval                 41.88 to 42.28 mW  42.08 mW     @@eco_power_bist_mw@@ mW
+Power, idle                          18.46 to 18.86 mW  18.66 mW     @@eco_power_idle_mw@@ mW
+Skew, functional ``core_clk`` sinks  at most 0.45 ns    0.362 ns     @@eco_skew_ns@@ ns
+Setup slack, func, slow corner       not negative       +0.180 ns    @@eco_setup_slow@@ ns
+Hold slack, every mode and corner    not negative       +0.053 ns    @@eco_hold_worst@@ ns
+Cells added by the change            none                            @@eco_cells_added@@
+Nets whose wiring changed                                            @@eco_nets_rerouted@@
+===================================  =================  ===========  ==========================
 
 Timing budgets
 --------------

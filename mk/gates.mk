@@ -55,7 +55,8 @@ gate-slack: | $(OWN_DIR)/.dir
 	fi
 
 # The check must reject a copy whose correlator gate enable runs through a
-# chain of delay cells, which costs about 10 ns at the slow corner
+# chain of delay cells, which costs about 10 ns at the slow corner. The
+# delay nets have no parasitics, so they are named as added after extraction.
 gate-slack-bad: | $(OWN_DIR)/.dir
 	printf '%s\n' 'read_liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib' 'read_db $(OWN_ODB)' \
 	  'set pin [get_pins $(GATE_SLACK_DAMAGED)/GATE]' \
@@ -65,7 +66,7 @@ gate-slack-bad: | $(OWN_DIR)/.dir
 	  'write_db $(OWN_DIR)/bad_gate.odb' > $(OWN_DIR)/damage_gate.tcl
 	$(OPENROAD) -log $(OWN_DIR)/damage_gate.log $(OWN_DIR)/damage_gate.tcl
 	@if GATE_ODB=$(OWN_DIR)/bad_gate.odb GATE_CORNER=slow_1p08V_125C GATE_PARASITICS=$(CLOCK_PARASITICS) \
-	  GATE_TABLE=$(OWN_DIR)/gate_slack_bad.tsv \
+	  GATE_TABLE=$(OWN_DIR)/gate_slack_bad.tsv GATE_SPEF_ADDED='gate_delay_*' \
 	  $(OPENROAD) -log $(OWN_DIR)/gate_slack_bad.log scripts/gate_slack.tcl; then \
 	  echo "gate-slack-bad: the check passed an enable behind $(GATE_SLACK_DELAYS) delay cells"; exit 1; \
 	elif ! grep -q "^gate_slack: slow_1p08V_125C FAIL setup $(GATE_SLACK_DAMAGED)/GATE slack -" $(OWN_DIR)/gate_slack_bad.log; then \
@@ -73,6 +74,43 @@ gate-slack-bad: | $(OWN_DIR)/.dir
 	else \
 	  echo "gate-slack-bad: the check rejected the delayed enable, as it must"; \
 	fi
+
+# The check must refuse a SPEF whose name map renames the net of its first
+# *D_NET, or the instance of its first *I pin
+GATE_SLACK_SPEF_CORNER := slow_1p08V_125C
+GATE_SLACK_RENAME = NR == FNR { if (target == "" && damage == "net" && $$1 == "*D_NET") target = $$2; \
+  if (target == "" && damage == "instance" && $$1 == "*I") { target = $$2; sub(/:[^:]*$$/, "", target) } next } \
+  !done && NF == 2 && $$1 == target { $$2 = $$2 "_spef"; print $$2 > name_file; done = 1 } { print } END { exit !done }
+
+.PHONY: gate-slack-spef-bad
+
+gate-slack-spef-bad: | $(OWN_DIR)/.dir
+	@failed=0; \
+	for damage in net instance; do \
+	  rm -rf $(OWN_DIR)/bad_spef_$$damage && mkdir -p $(OWN_DIR)/bad_spef_$$damage; \
+	  echo "gate-slack-spef-bad: renaming the $$damage in a copy of $(GATE_SLACK_SPEF_CORNER).spef"; \
+	  awk -v damage=$$damage -v name_file=$(OWN_DIR)/bad_spef_$$damage/renamed '$(GATE_SLACK_RENAME)' \
+	    $(CLOCK_PARASITICS)/$(GATE_SLACK_SPEF_CORNER).spef $(CLOCK_PARASITICS)/$(GATE_SLACK_SPEF_CORNER).spef \
+	    > $(OWN_DIR)/bad_spef_$$damage/$(GATE_SLACK_SPEF_CORNER).spef \
+	    || { echo "gate-slack-spef-bad: found no name map entry for the $$damage"; exit 1; }; \
+	  name=$$(sed 's/\\//g' $(OWN_DIR)/bad_spef_$$damage/renamed); \
+	  case $$damage in \
+	    net) expected="*D_NET $$name not in the database";; \
+	    instance) expected="no instance $$name in the database";; \
+	  esac; \
+	  if GATE_ODB=$(OWN_ODB) GATE_CORNER=$(GATE_SLACK_SPEF_CORNER) GATE_PARASITICS=$(OWN_DIR)/bad_spef_$$damage \
+	    GATE_TABLE=$(OWN_DIR)/gate_slack_spef_bad_$$damage.tsv \
+	    $(OPENROAD) -log $(OWN_DIR)/gate_slack_spef_bad_$$damage.log scripts/gate_slack.tcl > /dev/null; then \
+	    echo "gate-slack-spef-bad: the check passed a SPEF with the $$damage renamed to $$name"; failed=1; \
+	  elif ! grep "^gate_slack: $(GATE_SLACK_SPEF_CORNER) FAIL SPEF .* does not match the database, [0-9]* mismatches" \
+	    $(OWN_DIR)/gate_slack_spef_bad_$$damage.log | grep -qF "$$expected"; then \
+	    echo "gate-slack-spef-bad: the check failed for another reason than the $$damage renamed to $$name"; failed=1; \
+	  else \
+	    grep "^gate_slack: $(GATE_SLACK_SPEF_CORNER) FAIL SPEF" $(OWN_DIR)/gate_slack_spef_bad_$$damage.log; \
+	    echo "gate-slack-spef-bad: the check refused the SPEF with the $$damage renamed to $$name, as it must"; \
+	  fi; \
+	  rm -f $(OWN_DIR)/bad_spef_$$damage/$(GATE_SLACK_SPEF_CORNER).spef; \
+	done; exit $$failed
 
 # Clock gate testbench
 # The cases are those that sign-off runs with tests/gating_tb.sv.

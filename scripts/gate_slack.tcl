@@ -65,6 +65,157 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+
+# Compare the SPEF names with the database
+# read_spef only warns about a net, instance or pin that it cannot find and
+# then times without it, so a SPEF of another netlist would pass. Every
+# *D_NET, *I and *P name must be in the database, each *I pin on its own
+# net there, and every routed net of the database must have a *D_NET.
+# Names are compared without backslashes, because the writer escapes the
+# dots of a flat name but keeps the backslashes that the database already
+# holds in names such as table_mirror\[0\].
+puts "gate_slack: $corner comparing the names of $spef with the database"
+set block [ord::get_db_block]
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+proc spef_name {token} {
+  if {[info exists ::name_map($token)]} {
+    set token $::name_map($token)
+  }
+  return [plain $token]
+}
+proc mismatch {kind text} {
+  dict incr ::counts $kind
+  lappend ::mismatches $text
+}
+proc check_port {port} {
+  incr ::ports
+  if {![dict exists $::database_ports $port]} {
+    mismatch "*PORTS ports not in the database" "*PORTS $port not in the database"
+  }
+}
+
+# Index the database names
+set database_nets {}
+foreach net [$block getNets] {
+  dict set database_nets [plain [$net getName]] $net
+}
+set database_insts {}
+foreach inst [$block getInsts] {
+  dict set database_insts [plain [$inst getName]] $inst
+}
+set database_ports {}
+foreach bterm [$block getBTerms] {
+  dict set database_ports [plain [$bterm getName]] $bterm
+}
+
+# Read the SPEF names
+# GATE_SPEF_ADDED names the nets, by a pattern, that a damaged copy added
+# after extraction. A pin that has moved onto one of them is not counted.
+set added [expr {[info exists ::env(GATE_SPEF_ADDED)] ? $::env(GATE_SPEF_ADDED) : ""}]
+set moved {}
+array set name_map {}
+set mismatches {}
+set counts {}
+set spef_nets {}
+set pins 0
+set ports 0
+set section ""
+set net_name ""
+set channel [open $spef]
+while {[gets $channel line] >= 0} {
+  if {[string index $line 0] ne "*"} {
+    if {$section eq "ports" && [string trim $line] ne ""} {
+      check_port [spef_name [lindex [regexp -all -inline {\S+} $line] 0]]
+    }
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  set keyword [lindex $fields 0]
+  if {$section eq "map" && [regexp {^\*[0-9]+$} $keyword]} {
+    if {[llength $fields] != 2} {
+      give_up "$spef: cannot read the name map line '$line'"
+    }
+    set name_map($keyword) [lindex $fields 1]
+    continue
+  }
+  switch -- $keyword {
+    *NAME_MAP {
+      set section map
+    }
+    *PORTS {
+      set section ports
+    }
+    *D_NET {
+      set section net
+      set net_name [spef_name [lindex $fields 1]]
+      dict set spef_nets $net_name 1
+      if {![dict exists $database_nets $net_name]} {
+        mismatch "*D_NET nets not in the database" "*D_NET $net_name not in the database"
+      }
+    }
+    *I {
+      incr pins
+      if {![regexp {^(.+):([^:]+)$} [lindex $fields 1] match instance_token pin]} {
+        give_up "$spef: cannot read the pin of '$line'"
+      }
+      set instance_name [spef_name $instance_token]
+      if {![dict exists $database_insts $instance_name]} {
+        mismatch "*I instances not in the database" "*I $instance_name/$pin of $net_name, no instance $instance_name in the database"
+        continue
+      }
+      set inst [dict get $database_insts $instance_name]
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        mismatch "*I pins not on their master" "*I $instance_name/$pin of $net_name, no pin $pin on [[$inst getMaster] getName]"
+      } elseif {[$iterm getNet] eq "NULL" || [plain [[$iterm getNet] getName]] ne $net_name} {
+        set actual [expr {[$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+        if {$added ne "" && [string match $added $actual]} {
+          lappend moved "[$inst getName]/$pin"
+          continue
+        }
+        mismatch "*I pins on another net in the database" "*I $instance_name/$pin of $net_name, on $actual in the database"
+      }
+    }
+    *P {
+      incr pins
+      set port [spef_name [lindex $fields 1]]
+      if {![dict exists $database_ports $port]} {
+        mismatch "*P ports not in the database" "*P $port of $net_name not in the database"
+      }
+    }
+    default {
+      if {$section eq "ports" && [regexp {^\*[0-9]+$} $keyword]} {
+        check_port [spef_name $keyword]
+      } elseif {$section in {map ports}} {
+        set section ""
+      }
+    }
+  }
+}
+close $channel
+if {[dict size $spef_nets] == 0} {
+  give_up "$spef holds no *D_NET"
+}
+
+# Look for routed nets without parasitics
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $spef_nets [plain [$net getName]]]
+      && !($added ne "" && [string match $added [$net getName]])} {
+    mismatch "routed nets without a *D_NET" "routed net [$net getName] has no *D_NET"
+  }
+}
+if {[llength $mismatches] > 0} {
+  set summary [lmap {kind count} $counts {concat $count $kind}]
+  give_up "SPEF $spef does not match the database, [llength $mismatches] mismatches\
+    ([join $summary ", "]): [join [lrange $mismatches 0 4] "; "]"
+}
+if {[llength $moved] > 0} {
+  puts "gate_slack: $corner note [llength $moved] pins of the SPEF now on nets $added added after extraction: [join [lrange $moved 0 3] ", "]"
+}
+puts "gate_slack: $corner SPEF names match the database: [dict size $spef_nets] nets, $pins pins, $ports ports"
+
 puts "gate_slack: $corner reading $spef"
 sta::set_path_divider $divider
 read_spef $spef

@@ -135,6 +135,72 @@ if {[dict size $chain_members] == 0} {
 }
 say "scan chains $chain_file: [dict size $chain_members] cells"
 
+# Read the used cells
+# Each row names a signal pin of a spare cell that a metal-only change uses
+# and the net that the pin must be on. A listed pin is judged by the table
+# alone, and every other pin by the rules of the unused spares.
+set used {}
+set used_rows 0
+set used_problems {}
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+if {$used_file ne ""} {
+  if {![file exists $used_file]} {
+    stop "no file $used_file"
+  }
+  set channel [open $used_file r]
+  set header [gets $channel]
+  while {[string match "#*" $header]} {
+    set header [gets $channel]
+  }
+  if {$header ne "instance\tpin\tnet"} {
+    stop "$used_file: unexpected header '$header'"
+  }
+  set line_number 1
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 3 || "" in $fields} {
+      stop "$used_file:$line_number: cannot read '$line'"
+    }
+    lassign $fields name pin net_name
+    incr used_rows
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend used_problems "$name not in the database"
+      continue
+    }
+    if {![regexp {^spare_[0-9]+_[0-9]+_.+$} $name]} {
+      lappend used_problems "$name is not a cluster cell"
+      continue
+    }
+    set mterm [[$inst getMaster] findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      lappend used_problems "$name has no pin $pin ([[$inst getMaster] getName])"
+      continue
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend used_problems "$name/$pin is a supply pin"
+      continue
+    }
+    if {[dict exists $used $name $pin]} {
+      lappend used_problems "$name/$pin listed twice"
+      continue
+    }
+    dict set used $name $pin $net_name
+  }
+  close $channel
+  if {$used_rows == 0} {
+    stop "$used_file lists no pins"
+  }
+  say "used cells $used_file: $used_rows pins of [dict size $used] cells"
+}
+proc listed {iterm} {
+  return [dict exists $::used [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
 # Find the pin that drives a net
 proc drivers {net} {
   set found {}
@@ -213,9 +279,9 @@ foreach inst [$block getInsts] {
 }
 
 # Damage a copy for the failure test
-# A cluster input or the enable of the spare clock gate moves to the output
-# net of the nearest functional register, or a cluster gate's clock moves to
-# that register's clock net.
+# A cluster input, the enable of the spare clock gate or the first pin of
+# the used table moves to the output net of the nearest functional register,
+# or a cluster gate's clock moves to that register's clock net.
 proc clear_touch {object} {
   set touch [$object isDoNotTouch]
   $object setDoNotTouch 0
@@ -240,6 +306,13 @@ if {[info exists ::env(SPARE_DAMAGE)] && $::env(SPARE_DAMAGE) ne ""} {
       set target [$block findInst spare_clock_gate]
       set pin GATE
     }
+    used {
+      if {[dict size $used] == 0 || [llength $used_problems] > 0} {
+        stop "the used damage needs a SPARE_USED table without findings"
+      }
+      set target [$block findInst [lindex [dict keys $used] 0]]
+      set pin [lindex [dict keys [dict get $used [$target getName]]] 0]
+    }
     default {
       stop "unknown damage $damage"
     }
@@ -248,6 +321,7 @@ if {[info exists ::env(SPARE_DAMAGE)] && $::env(SPARE_DAMAGE) ne ""} {
     stop "no cell to damage for the $damage damage"
   }
   lassign [$target getLocation] target_x target_y
+  set current [[$target findITerm $pin] getNet]
   set best ""
   set best_distance -1
   foreach inst [$block getInsts] {
@@ -256,7 +330,7 @@ if {[info exists ::env(SPARE_DAMAGE)] && $::env(SPARE_DAMAGE) ne ""} {
       continue
     }
     set register_pin [$inst findITerm [expr {$damage eq "leaf" ? "CLK" : "Q"}]]
-    if {$register_pin eq "NULL" || [$register_pin getNet] eq "NULL"} {
+    if {$register_pin eq "NULL" || [$register_pin getNet] eq "NULL" || [$register_pin getNet] eq $current} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -318,6 +392,11 @@ judge [expr {$database_count > 0 && $database_count == $plan_count}] \
   "$database_count clusters in the database, $plan_count in the plan"
 judge [expr {[llength $stray] == 0}] \
   "[llength $stray] spare cells outside the cluster names[expr {[llength $stray] ? ": [examples $stray]" : ""}]"
+if {$used_file ne ""} {
+  judge [expr {[llength $used_problems] == 0}] [expr {[llength $used_problems]
+    ? "used table, [llength $used_problems] of $used_rows rows name no signal pin of a cluster cell: [examples $used_problems]"
+    : "used table, $used_rows rows name signal pins of [dict size $used] cluster cells"}]
+}
 
 # Sort the loads of a spare clock net
 # Buffer inputs and spare gate clock pins are allowed. Register clock pins
@@ -520,15 +599,20 @@ set feed_good [judge [expr {[llength $problems] == 0}] [expr {[llength $problems
 
 # Walk the spare clock tree below the gate
 set spare_gates 0
+set listed_gates 0
 foreach inst [$block getInsts] {
   if {[regexp {^spare_[0-9]+_[0-9]+_gate$} [$inst getName]]} {
     incr spare_gates
+    if {[dict exists $used [$inst getName] CLK]} {
+      incr listed_gates
+    }
   }
 }
 set problems {}
 set tree_buffers 0
 set tree_nets 0
 set reached 0
+set reached_unlisted 0
 set root [$block findNet $root_name]
 if {$root ne "NULL"} {
   set front [list $root]
@@ -555,6 +639,9 @@ if {$root ne "NULL"} {
         set inst [$iterm getInst]
         if {[spare_gate_clock $iterm]} {
           incr reached
+          if {![listed $iterm]} {
+            incr reached_unlisted
+          }
         } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
           incr tree_buffers
           set output [[$inst findITerm X] getNet]
@@ -575,7 +662,7 @@ if {$root eq "NULL"} {
 } elseif {[llength $problems] > 0} {
   judge 0 "clock tree, $tree_text, with other loads or drivers: [examples $problems]"
 } else {
-  judge [expr {$spare_gates > 0 && $reached == $spare_gates}] "clock tree, $tree_text, and no other load"
+  judge [expr {$spare_gates > 0 && $reached_unlisted == $spare_gates - $listed_gates}] "clock tree, $tree_text, and no other load"
 }
 set depths {}
 
@@ -667,6 +754,29 @@ foreach cluster $clusters {
     lappend failed supply
   }
 
+  # Check the used pins against the table
+  set used_pins 0
+  set used_cells 0
+  set problems {}
+  dict for {cell inst} $present {
+    if {![dict exists $used [$inst getName]]} {
+      continue
+    }
+    incr used_cells
+    dict for {pin net_name} [dict get $used [$inst getName]] {
+      incr used_pins
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne $net_name} {
+        lappend problems "[$inst getName]/$pin on [net_name $net], not $net_name"
+      }
+    }
+  }
+  if {$used_cells > 0 && ![judge [expr {[llength $problems] == 0}] [expr {[llength $problems]
+      ? "$cluster used, [llength $problems] of $used_pins listed pins off their table nets: [examples $problems]"
+      : "$cluster used, $used_pins listed pins of $used_cells cells on their table nets"}]]} {
+    lappend failed used
+  }
+
   # Check that every input is tied or clocked in the cluster
   set ties {}
   dict for {cell inst} $present {
@@ -681,7 +791,7 @@ foreach cluster $clusters {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "OUTPUT"
-          || ($cell eq "gate" && [$mterm getName] eq "CLK")} {
+          || ($cell eq "gate" && [$mterm getName] eq "CLK") || [listed $iterm]} {
         continue
       }
       incr inputs
@@ -742,7 +852,7 @@ foreach cluster $clusters {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] in {POWER GROUND}
-          || [string match tie_* $cell] || ($cell eq "gate" && [$mterm getName] eq "GCLK")} {
+          || [string match tie_* $cell] || ($cell eq "gate" && [$mterm getName] eq "GCLK") || [listed $iterm]} {
         continue
       }
       incr outputs
@@ -766,78 +876,83 @@ foreach cluster $clusters {
   }
   dict for {cell inst} $present {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [dict exists $scan_nets [[$iterm getNet] getName]]} {
+      if {[$iterm getNet] ne "NULL" && [dict exists $scan_nets [[$iterm getNet] getName]] && ![listed $iterm]} {
         lappend problems "[pin_name $iterm] on scan net [[$iterm getNet] getName]"
       }
     }
   }
   if {![judge [expr {[llength $problems] == 0}] [expr {[llength $problems]
       ? "$cluster scan, [llength $problems] findings on the scan path: [examples $problems]"
-      : "$cluster scan, no cell in a chain and no pin on a scan net"}]]} {
+      : "$cluster scan, no cell in a chain and no [expr {$used_cells > 0 ? "unlisted " : ""}]pin on a scan net"}]]} {
     lappend failed scan
   }
 
   # Trace the gate clock back to the spare tree root
   # Every driver on the way must be a buffer, and every net must carry only
   # buffers and spare gates, so no register shares the spare branch.
-  set problem ""
-  set buffers 0
-  set leaf_net ""
-  if {$gate eq ""} {
-    set problem "no cluster gate"
+  if {$gate ne "" && [listed [$gate findITerm CLK]]} {
+    set feed used
+    judge 1 "$cluster clock, ${cluster}_gate/CLK judged by the used table"
   } else {
-    set net [[$gate findITerm CLK] getNet]
-    set sink ${cluster}_gate/CLK
-    set seen {}
-    while {1} {
-      if {$net eq "NULL"} {
-        set problem "$sink open"
-        break
+    set problem ""
+    set buffers 0
+    set leaf_net ""
+    if {$gate eq ""} {
+      set problem "no cluster gate"
+    } else {
+      set net [[$gate findITerm CLK] getNet]
+      set sink ${cluster}_gate/CLK
+      set seen {}
+      while {1} {
+        if {$net eq "NULL"} {
+          set problem "$sink open"
+          break
+        }
+        if {$leaf_net eq ""} {
+          set leaf_net [$net getName]
+        }
+        lassign [other_loads $net] registers others
+        if {[llength $registers] + [llength $others] > 0} {
+          set problem "$sink on [$net getName], which also drives [llength $registers] register clock pins\
+            and [llength $others] other pins, not a spare clock net: [examples [concat $registers $others]]"
+          break
+        }
+        if {[$net getName] eq $root_name} {
+          break
+        }
+        set sources [drivers $net]
+        set driver [expr {[llength $sources] == 1 && ![string match *dbBTerm* [lindex $sources 0]]
+          ? [[lindex $sources 0] getInst] : ""}]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+          set problem "$sink on [$net getName], driven by [describe_drivers $sources], not a buffer"
+          break
+        }
+        if {[$driver getName] eq $tap_name} {
+          set problem "$sink on [$net getName], which $tap_name drives without spare_clock_gate between"
+          break
+        }
+        if {[dict exists $seen [$driver getName]] || $buffers >= 64} {
+          set problem "no $root_name within $buffers buffers of ${cluster}_gate/CLK"
+          break
+        }
+        dict set seen [$driver getName] 1
+        incr buffers
+        set sink [$driver getName]/A
+        set net [[$driver findITerm A] getNet]
       }
-      if {$leaf_net eq ""} {
-        set leaf_net [$net getName]
-      }
-      lassign [other_loads $net] registers others
-      if {[llength $registers] + [llength $others] > 0} {
-        set problem "$sink on [$net getName], which also drives [llength $registers] register clock pins\
-          and [llength $others] other pins, not a spare clock net: [examples [concat $registers $others]]"
-        break
-      }
-      if {[$net getName] eq $root_name} {
-        break
-      }
-      set sources [drivers $net]
-      set driver [expr {[llength $sources] == 1 && ![string match *dbBTerm* [lindex $sources 0]]
-        ? [[lindex $sources 0] getInst] : ""}]
-      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        set problem "$sink on [$net getName], driven by [describe_drivers $sources], not a buffer"
-        break
-      }
-      if {[$driver getName] eq $tap_name} {
-        set problem "$sink on [$net getName], which $tap_name drives without spare_clock_gate between"
-        break
-      }
-      if {[dict exists $seen [$driver getName]] || $buffers >= 64} {
-        set problem "no $root_name within $buffers buffers of ${cluster}_gate/CLK"
-        break
-      }
-      dict set seen [$driver getName] 1
-      incr buffers
-      set sink [$driver getName]/A
-      set net [[$driver findITerm A] getNet]
     }
-  }
-  if {$problem eq "" && ($tap_problem ne "" || !$feed_good)} {
-    set problem "${cluster}_gate/CLK reaches $root_name through $buffers buffers, but the tap or spare_clock_gate fails its check"
-  }
-  if {$problem eq ""} {
-    set feed $buffers
-    dict incr depths $buffers
-    judge 1 "$cluster clock, ${cluster}_gate/CLK on $leaf_net, $buffers buffers below $root_name"
-  } else {
-    set feed [expr {[string match "*_gate/CLK open" $problem] ? "open" : "wrong"}]
-    judge 0 "$cluster clock, $problem"
-    lappend failed clock
+    if {$problem eq "" && ($tap_problem ne "" || !$feed_good)} {
+      set problem "${cluster}_gate/CLK reaches $root_name through $buffers buffers, but the tap or spare_clock_gate fails its check"
+    }
+    if {$problem eq ""} {
+      set feed $buffers
+      dict incr depths $buffers
+      judge 1 "$cluster clock, ${cluster}_gate/CLK on $leaf_net, $buffers buffers below $root_name"
+    } else {
+      set feed [expr {[string match "*_gate/CLK open" $problem] ? "open" : "wrong"}]
+      judge 0 "$cluster clock, $problem"
+      lappend failed clock
+    }
   }
 
   # Keep other cells off the cluster nets
@@ -848,7 +963,7 @@ foreach cluster $clusters {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}
-          || ($cell eq "gate" && [[$iterm getMTerm] getName] eq "CLK")} {
+          || ($cell eq "gate" && [[$iterm getMTerm] getName] eq "CLK") || [listed $iterm]} {
         continue
       }
       dict set nets [$net getName] $net
@@ -856,7 +971,7 @@ foreach cluster $clusters {
   }
   dict for {name net} $nets {
     foreach iterm [$net getITerms] {
-      if {[lsearch -exact $cluster_insts [$iterm getInst]] < 0} {
+      if {[lsearch -exact $cluster_insts [$iterm getInst]] < 0 && ![listed $iterm]} {
         lappend problems "[pin_name $iterm] on $name"
       }
     }
