@@ -35,6 +35,40 @@ def element(item):
     return ('rect', item[1], tuple(item[2]), tuple(item[3]), None)
 
 
+# Land a branch on the old via where both reach the same pin
+# The router in the scratch copy may choose another access point on a pin
+# that the old wire already reaches, and two cuts side by side on one pin
+# break the cut rules. Such a new via is left out, and the branch's pad on
+# the via's upper layer is joined to the old via's pad instead.
+def snap_vias(old_elements, new_elements):
+    old_vias = [e for e in old_elements if e[0] == 'via']
+    result, snapped = [], 0
+    for item in new_elements:
+        if item[0] != 'via':
+            result.append(item)
+            continue
+        via = dbtech.findVia(item[1])
+        cut = via.getBottomLayer().getUpperLayer() if hasattr(via.getBottomLayer(), "getUpperLayer") else None
+        reach = 2 * max(b.xMax() - b.xMin() for b in via.getBoxes() if b.getTechLayer().getType() == "CUT") \
+            + (cut.getSpacing() if cut is not None else 0)
+        near = [o for o in old_vias if dbtech.findVia(o[1]).getBottomLayer().getName() == via.getBottomLayer().getName()
+                and abs(o[2][0] - item[2][0]) + abs(o[2][1] - item[2][1]) <= reach]
+        if not near:
+            result.append(item)
+            continue
+        target = min(near, key=lambda o: abs(o[2][0] - item[2][0]) + abs(o[2][1] - item[2][1]))
+        upper = via.getTopLayer().getName()
+        (x0, y0), (x1, y1) = item[2], target[2]
+        if (x0, y0) != (x1, y1):
+            corner = (x1, y0)
+            if (x0, y0) != corner:
+                result.append(('seg', upper, (x0, y0, None), (corner[0], corner[1], None), None))
+            if corner != (x1, y1):
+                result.append(('seg', upper, (corner[0], corner[1], None), (x1, y1, None), None))
+        snapped += 1
+    return result, snapped
+
+
 lines = ["net\tmode\told_elements\told_wire\tnew_elements\tpins"]
 for name in sorted(routes):
     route = routes[name]
@@ -50,6 +84,10 @@ for name in sorted(routes):
             encode(block, net, elements)
         before_text = "replaced"
     else:
+        elements, snapped = snap_vias(decode(net), elements)
+        if snapped:
+            say(f"{name}: {snapped} new vias landed on the old via of the same pin")
+        routes[name]["elements"] = [list(e[:-1]) for e in elements]
         encode(block, net, elements, append=net.getWire() is not None)
         before_text = "kept"
     lines.append(f"{name}\t{route['mode']}\t{before}\t{before_text}\t{len(elements)}\t{len(net.getITerms())}")
