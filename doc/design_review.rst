@@ -419,8 +419,8 @@ when its check fails on a damaged copy.
        rerouted whole only where its wire has nothing above Metal3 (the I
        channel's sample nets). Otherwise it is cut on one Metal3 segment and
        the moved loads keep their old wires, Metal4 and Metal5 included (the
-       Q channel's). A net that falls back to Metal4 is listed under
-       ``except`` with its reason, and the documents count the masks again.
+       Q channel's). No net falls back to Metal4: the scripts stop on any new
+       wire above Metal3.
      - ``frozen`` with Via3 to TopMetal2 held; ``eco/eco_branches.py``, which
        routes only the branch pins in a scratch copy with the old wires as
        fixed shapes and stops on a rerouted net with wires above Metal3;

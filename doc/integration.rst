@@ -410,9 +410,8 @@ ports, pins, pin order, outline, placement, base layers and clock tree, and
 every shape on Via3 and the layers above it. Only Metal1, Via1, Metal2, Via2
 and Metal3 change, five masks in all. Every net that only gains a pin keeps
 its wires. The sample nets of the I channel are rerouted whole within Metal1
-to Metal3, and those of the Q channel are cut on Metal3. A net that cannot be
-routed within Metal3 may use Metal4 and Via3, and is then listed under
-``except`` in ``[frozen]`` with its reason. Of the used cells only the three
+to Metal3, and those of the Q channel are cut on Metal3. The scripts stop on
+any new wire above Metal3. Of the used cells only the three
 flops are listed there, because the clock tree comparison lists them as new
 sinks. No kept item lists the other nine, and sign-off fails on an
 ``except`` name that matches no change, so they are left out.

@@ -108,3 +108,12 @@ eco-cells: $(ECO_DIR)/eco_connect.odb
 .PHONY: eco-slack
 eco-slack:
 	python3 scripts/slack_compare.py $(SIGNOFF_RUN)/report.json $(ECO_SIGNOFF_RUN)/report.json --labels release-1.3 release-1.4
+
+# Picture of the changed chip before fill, with the clusters of the used spare cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final_sealed.gds
+	awk -F '\t' 'NR == FNR { if ($$0 !~ /^#/ && $$1 != "instance") used[$$1] = 1; next } FNR == 1 || ($$1 in used)' \
+	  eco/cells.tsv $(BUILD_DIR)/reports/spare_cells.tsv > $(ECO_DIR)/reports/used_cells.tsv
+	klayout -zz -r $(FLOW_DIR)/picture.py -rd gds=$(ECO_DIR)/final_sealed.gds \
+	  -rd layers=$(KIT_KLAYOUT)/tech/sg13g2.lyp -rd marks=$(ECO_DIR)/reports/used_cells.tsv \
+	  -rd output=doc/figures/$(DESIGN)_eco_routed.png

@@ -116,7 +116,30 @@ These ways were tried, each on the same connected database.
    Metal1 to Metal3 is taken over whole; one moved higher is kept as it was.
    The splice check judges the branches against the wires as they stand.
 
-@@ROUTING@@
+The sixth way is the script's. Its log on the development build:
+
+.. code-block:: text
+
+   eco: old wires of 14 changed nets kept as fixed shapes
+   eco: guides above Metal3 dropped on 7059 nets
+   [INFO DRT-0199]   Number of violations = 104.
+   [INFO DRT-0199]   Number of violations = 26.
+   [INFO DRT-0199]   Number of violations = 2.
+   eco: net14851: moved by the router on Metal4, Via3, kept as it was
+   eco: 12 neighbours moved
+   eco: adc_format_sample_q: 1 new vias landed on the old via of the same pin
+   eco: no new wire comes closer than the spacing to a wire of another net (7109 nets near the branches compared)
+   eco: 56 changed nets each join all their pins
+
+The two markers that the router leaves are the seam faults of the scratch
+copy (``net14851`` against a shadow on Metal2 at (646.76, 829.82), ``net14935``
+against a shadow on Metal3 at (638.98, 844.94)); both neighbours keep their
+release 1.3 wires in the changed chip, where sign-off's deck judges them.
+A first sign-off of this routing (stopped in its deck) listed a Via1 cut
+beside an old one on 11 tapped pins (``Cut Short/Via1`` in the routing check):
+the router had reached those pins at another access point than the old wire.
+``eco/eco_splice.py`` now leaves such a via out and joins the branch's Metal2
+pad to the old via's pad instead (13 vias on 13 nets).
 
 Fill is copied from release 1.3's GDS, and on Metal1 to Metal3 a fill shape
 within 0.42 um of a new wire is left out.
@@ -124,4 +147,80 @@ within 0.42 um of a new wire is left out.
 Sign-off
 --------
 
-@@SIGNOFF@@
+The sign-off run of the final routing, ``make signoff-eco
+SIGNOFF_FLAGS=--record`` on the development build at commit e71e59d, 8
+threads:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed, 221 s
+   FAIL  parasitics   0 of 3 items passed, 115 s
+           fail slow_1p08V_125C: 1 of 51704 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_35_core_clk_pad_regs
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  routing      6 of 6 items passed, 429 s
+   PASS  gatesim      22 of 22 items passed, 431 s
+   PASS  lvs          23 of 23 items passed, 957 s
+   PASS  drc          3 of 3 items passed, 2547 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL baguio_eco (not signed off): 29 passed; failed: parasitics; not applicable: rebuilt, levels, faults, record
+
+``[frozen]`` found no change to ports, pins, pin order, outline, placement,
+base layers, clock tree (the three flops excepted) or any layer from Via3 up,
+and counted no cell added, removed, resized or moved, and 56 nets rerouted.
+The extractor gives the new branch of ``clknet_leaf_35_core_clk_pad_regs``
+(to ``spare_2_2_ff_0/CLK``) no resistor to the rest of the net, although
+LVS, the router's checker and ``eco/eco_splice.py`` find it joined. On that
+pin the branch reaches the old via's exact place, and the splice left its
+own via out. Keeping the via, on a copy checked with ``--only parasitics``,
+gave a second such net (``net11555``), so this is not the cause; re-encoding
+each changed net as one ordered tree has not been tried.
+
+Worst slack before (release 1.3, the development build's sign-off run) and
+after (``make eco-slack``):
+
+.. code-block:: text
+
+   Check  Mode   Corner              release-1.3  release-1.4    Change
+   hold   func   fast_1p32V_m40C          +0.053       +0.053      +0 ps
+   hold   func   slow_1p08V_125C          +0.247       +0.248      +1 ps
+   hold   func   typ_1p20V_25C            +0.137       +0.137      +0 ps
+   hold   shift  fast_1p32V_m40C          +0.053       +0.053      +0 ps
+   hold   shift  slow_1p08V_125C          +0.247       +0.248      +1 ps
+   hold   shift  typ_1p20V_25C            +0.137       +0.137      +0 ps
+   setup  func   fast_1p32V_m40C          +5.145       +5.145      -0 ps
+   setup  func   slow_1p08V_125C          +0.180       +0.180      -0 ps
+   setup  func   typ_1p20V_25C            +3.421       +3.421      -0 ps
+   setup  shift  fast_1p32V_m40C          +6.443       +6.443      -0 ps
+   setup  shift  slow_1p08V_125C          +3.974       +3.973      -0 ps
+   setup  shift  typ_1p20V_25C            +5.538       +5.538      -0 ps
+   slack_compare: no worst slack lost more than 50 ps
+
+====================================  =============  ===============
+Figure                                Release 1.3    Release 1.4
+====================================  =============  ===============
+Power, last B pulse (mW)              82.94          82.96
+Power, BIST interval (mW)             42.08          42.10
+``core_clk`` spread, func, slow (ns)  0.345          0.345
+ADC capture registers, slow (ns)      0.297          0.297
+Display port registers, slow (ns)     0.034          0.034
+Clock pin slew, typical (ps)          51             51
+IR drop at peak, worst rail (%)       0.469          0.470
+Logic cells of synthesis              42,272         42,355
+Mutants, all / control                90% / 95%      90% / 95%
+Lines / branches covered (%)          99.76 / 99.69  99.765 / 99.692
+====================================  =============  ===============
+
+The ADC format testbench passed all five cases on this build's netlist
+(``make eco-bench-netlist``: ``resets_core`` in 841 s), the spare audit with
+the used-cell table passed (48 clusters; the used cells judged by their 48
+table rows) and rejected a moved pin, a missing cell and a missing pin
+(``spare-audit-used-bad``), and the start check rejected a moved cell and a
+shifted wire (``eco-start-check-bad``).
+
+Not checked on this build: the idle window's power and the own checks after
+the spare audit (clock latency, utilization, TopMetal2 spacing, current
+density, IR restatement, clock pairs, gate slack and its SPEF failing case,
+capture paths), the scan flush, the four-state simulation and the views,
+which ``make signoff-eco`` runs after the power runs; the run record is
+written before they ended. The release runs (fresh clone with record,
+release bars, plain ``make signoff``) were not made.

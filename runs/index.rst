@@ -6,8 +6,9 @@ outline-01, display-hold-01, electrical-01, clocks-01, fill-01, power-01 and
 eco-01 each follow one class of the open items of route-01 through its
 cause, fix and figures, grid-01 the current density at 125 C and the
 supply pad straps of release 1.1, power-02 where the power of release 1.1
-goes, clocks-02 the clock tree for the 26 gates of release 1.2, and clocks-03
-the spare gates and the balancing on global routes of release 1.3. Slacks are at
+goes, clocks-02 the clock tree for the 26 gates of release 1.2, clocks-03
+the spare gates and the balancing on global routes of release 1.3, and
+adc-format-01 the metal-only change of release 1.4. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
 Area is placed standard-cell area without fill, and cells are the logic
 cells of synthesis. A dash means that the run did not reach or measure the
@@ -166,3 +167,13 @@ figure. From route-02 on the figures are sign-off's.
      - 0
      - 863,152
      - 42,272
+   * - adc-format-01
+     - e71e59d
+     - release 1.4 on the development build, sign-off of ``baguio_eco``: 29 passed, parasitics failed
+     - +0.180
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 864,638
+     - 42,355

@@ -18,3 +18,22 @@ baguio,setup_slack_ns,0.179632
 baguio,synth_cells,42272
 baguio,timed_endpoints,34063
 baguio,wire_length_um,2.26504e+06
+baguio_eco,bench_bist_end_ns,196550
+baguio_eco,bench_bist_start_ns,25778.4
+baguio_eco,bench_power_from_ns,376124
+baguio_eco,bench_power_to_ns,429302
+baguio_eco,bench_throughput_msps,40
+baguio_eco,cell_area_um2,864638
+baguio_eco,core_area_um2,2.83077e+06
+baguio_eco,die_area_um2,5.72884e+06
+baguio_eco,excepted_endpoints,10306
+baguio_eco,exceptions,20
+baguio_eco,hold_slack_ns,0.052657
+baguio_eco,max_delays_ns,8
+baguio_eco,multicycles,3
+baguio_eco,period_ns,8.333
+baguio_eco,power_mw,82.9568
+baguio_eco,setup_slack_ns,0.179624
+baguio_eco,synth_cells,42355
+baguio_eco,timed_endpoints,34073
+baguio_eco,wire_length_um,2.26776e+06

@@ -27,14 +27,43 @@ Via2 only, every cell, filler and wire above Metal3 where it was. The change
 is a script on the rebuilt release 1.3 database (`eco/`, `mk/eco.mk`), and
 it is judged by a sign-off level of its own, `baguio_eco`
 (`signoff/baguio_eco.toml`, the same locked limits, with a `[frozen]` table
-that holds Via3 and every layer above). @@ECO_STATUS@@
+that holds Via3 and every layer above). On the development build (its
+release 1.3 start matches the fingerprint in all 18 items), `make
+signoff-eco SIGNOFF_FLAGS=--record` (run adc-format-01, commit e71e59d's
+scripts) ended in `SIGNOFF FAIL baguio_eco: 29 passed; failed: parasitics`.
+Every other check passed: `[frozen]` with 0 changes to ports, pins, pin
+order, outline, placement, base layers, clock tree (the three new flops
+excepted) and every layer from Via3 up, equivalence with the patched RTL's
+synthesis, `rtl`, crossings, DRC with density, LVS, routing, antennas,
+timing in both modes at every corner, and the testbench on the changed
+netlist. The one failure: the extractor gives the clock leaf
+`clknet_leaf_35_core_clk_pad_regs` no resistance from the new branch to the
+rest of the net, although LVS, the router's checker and the change's own
+connectivity check find it joined (see Open).
+
+![Changed chip](doc/figures/baguio_eco_routed.png)
+
+The second picture shows the changed chip of run adc-format-01 before fill,
+with the five clusters whose cells the change uses marked in red.
 
 The release runs of 1.4 have not been made yet: the fresh-clone run of
 `make signoff SIGNOFF_FLAGS=--record`, which rebuilds release 1.3, signs off
 both levels and records them, the release bars, and a plain `make signoff`
 from a clean clone. Release 1.3 below remains the signed-off release.
 
-@@ECO_TABLE@@
+| Release 1.4 target (run adc-format-01, development build) | Limit | Measured | Check |
+|---|---|---|---|
+| Chip power, last B pulse / BIST | release 1.3 (82.94 / 42.08 mW) within 0.2 mW | 82.96 / 42.10 mW | signoff power |
+| Setup / hold slack, each mode and corner | 0 ns; a loss over 50 ps explained | unchanged within 1 ps at every mode and corner (func slow +0.180, hold +0.053 ns) | signoff slack, `make eco-slack` |
+| Core clock spread over functional sinks, slow / typ / fast | 0.45 ns | 0.345 / 0.282 / 0.246 ns by sign-off's arrivals, the two core flops on their ungated leaves included | signoff timing |
+| ADC capture / display port registers | 0.75 / 0.5 ns | 0.297 / 0.034 ns slow | signoff clocks |
+| Masks that change | Metal1 to Metal3, Via1, Via2 | 0 changes on Via3 to TopMetal2; cells added, removed, resized, moved 0; 56 nets rerouted | signoff frozen |
+| Equivalence with the patched RTL's synthesis, RTL, crossings | pass | pass (the holding flop in the holding register's qualified crossing) | signoff equiv, rtl, crossings |
+| DRC with density, LVS, routing, antennas | clean | clean | signoff drc, lvs, routing, antenna |
+| Parasitics of every loaded net | complete | 1 of 51,704 nets partial (`clknet_leaf_35_core_clk_pad_regs`) | signoff parasitics |
+| ADC format testbench on the patched RTL / changed netlist | all pass, failing on release 1.3 | 5 of 5 / 5 of 5; every case fails on the frozen RTL and on release 1.3's netlist | eco-bench, eco-bench-netlist |
+| Locked testbench on the patched RTL and the changed netlist | all pass | 11 of 11, 4 starts each on the netlist, BIST on all 8 macros included | signoff bench, gatesim |
+| Mutants / coverage on the patched RTL | release 1.3's 90% / 95%, 99.76% / 99.69% | 90.0% / 95.0%, 99.765% / 99.692% | signoff mutants, coverage |
 
 The chip is **signed off** as release 1.3: the whole `signoff run` ends in
 `SIGNOFF PASS` (29 checks passed, the lock included; the
@@ -152,6 +181,34 @@ matches sign-off; the whole sign-off; the power report, pinout, integration
 notes with the metal-only change procedure, and hand-off views.
 
 Open: these are written down and not closed.
+
+- Release 1.4 is not signed off. Its level `baguio_eco` fails only
+  `parasitics` on the development build: OpenRCX leaves the new branch of
+  `clknet_leaf_35_core_clk_pad_regs` (to `spare_2_2_ff_0/CLK`) without a
+  resistor to the rest of the net. The branch lands on the spot where the
+  old via reaches the pin of `config_pending[96]`, and the change's splice
+  left out its own, identical via. Keeping that via (tried on a copy, with
+  sign-off's `parasitics` alone) gave a second such net (`net11555`), so
+  the cause lies in how the appended paths meet the old ones, not in the via.
+  Not yet tried: re-encoding each changed net's wire as one ordered tree.
+- The release runs of 1.4 were not made: a fresh-clone `make signoff
+  SIGNOFF_FLAGS=--record` of both levels, the release bars and a plain `make
+  signoff` from a clean clone. The `baguio_eco` rows of `runs/signoff.csv`
+  come from the development build.
+- The own checks, scan flush, four-state simulation and views of the changed
+  chip have not all run to the end on the final development build; the
+  spare audit with the used-cell table, its failing cases, the start
+  fingerprint's failing case and the ADC format testbench on the changed
+  netlist did (run adc-format-01). The idle window's power of release 1.4
+  and the power report and pinout of the changed chip are not written.
+- Where the router in the scratch copy reads a seam fault of the old wires
+  that it cannot mend, it moves neighbours; the script stops it after 16
+  rounds and keeps any neighbour that it moved above Metal3 as it was
+  (`net14851`). 12 neighbours were taken over on Metal1 to Metal3, so 56
+  nets were rerouted in all, more than the 34 that the change itself needs.
+- `[frozen]` names only the three new flops under `except`: the tool fails
+  on a name that matches no change, and no kept item lists the nine other
+  used cells.
 
 - Chip power in the last B pulse is 82.94 mW, 0.16 mW over release 1.2's
   82.28 mW plus 0.5 mW. The spare cells and their closed feed draw 0.03 mW;
