@@ -217,10 +217,20 @@ table rows) and rejected a moved pin, a missing cell and a missing pin
 (``spare-audit-used-bad``), and the start check rejected a moved cell and a
 shifted wire (``eco-start-check-bad``).
 
-Not checked on this build: the idle window's power and the own checks after
-the spare audit (clock latency, utilization, TopMetal2 spacing, current
-density, IR restatement, clock pairs, gate slack and its SPEF failing case,
-capture paths), the scan flush, the four-state simulation and the views,
-which ``make signoff-eco`` runs after the power runs; the run record is
-written before they ended. The release runs (fresh clone with record,
-release bars, plain ``make signoff``) were not made.
+The power runs of the other windows gave 42.10 mW (BIST) and 18.68 mW
+(idle). ``make own-checks`` stopped at ``ir-restate``, which failed for
+rounding alone (``FAIL the run's ir_drop_pct of 0.470% is above every rail
+item``: 0.469583% against the item printed as 0.46958%); the check now
+allows the items' printed precision, passed on the same report and still
+fails its bad case. The own checks before it passed (skew 0.362, 0.296 and
+0.258 ns with every spare flop, insertion 2.649 ns, utilization 53.0% on the
+frozen outline, TopMetal2 spacing 5.00 um, current density 62.3% of the
+125 C limit), and those after it passed when run by hand: clock pairs
+(ring_clk to core_clk 173 endpoints, one more than release 1.3, each under
+``set_max_delay``), the spare audit with the used-cell table (48 clusters),
+gate slack with matching SPEF names (26 enables at every corner) and the
+capture paths (+35.184 ns setup, +0.124 ns hold). The scan flush (4 chains)
+and the four-state simulation of the changed netlist passed.
+
+Not made: the views of the changed chip, and the release runs (fresh clone
+with record, release bars, plain ``make signoff``).

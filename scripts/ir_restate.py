@@ -67,8 +67,10 @@ def main():
                       f"{LIMIT_PCT:g}", where])
 
     # Cross-check the run's own figure
+    # The rail items print five significant digits, so the figure may lie
+    # above the largest of them by that rounding.
     figure = report.get("figures", {}).get("ir_drop_pct")
-    if figure is not None and LOAD_SCALE * figure > worst + 1e-6:
+    if figure is not None and LOAD_SCALE * figure > worst * (1 + 1e-4) + 1e-6:
         say(f"FAIL the run's ir_drop_pct of {figure:.3f}% is above every rail item")
         failures += 1
 

@@ -53,9 +53,11 @@ from a clean clone. Release 1.3 below remains the signed-off release.
 
 | Release 1.4 target (run adc-format-01, development build) | Limit | Measured | Check |
 |---|---|---|---|
-| Chip power, last B pulse / BIST | release 1.3 (82.94 / 42.08 mW) within 0.2 mW | 82.96 / 42.10 mW | signoff power |
+| Chip power, last B pulse / BIST / idle | release 1.3 (82.94 / 42.08 / 18.66 mW) within 0.2 mW | 82.96 / 42.10 / 18.68 mW | signoff power |
 | Setup / hold slack, each mode and corner | 0 ns; a loss over 50 ps explained | unchanged within 1 ps at every mode and corner (func slow +0.180, hold +0.053 ns) | signoff slack, `make eco-slack` |
-| Core clock spread over functional sinks, slow / typ / fast | 0.45 ns | 0.345 / 0.282 / 0.246 ns by sign-off's arrivals, the two core flops on their ungated leaves included | signoff timing |
+| Core clock skew over functional sinks, slow / typ / fast; insertion | 0.45 ns; 3.5 ns | 0.362 / 0.296 / 0.258 ns (own check, every spare flop included), 0.345 / 0.282 / 0.246 ns by sign-off's arrivals; insertion 2.65 / 1.76 / 1.24 ns | clock-latency, signoff timing |
+| Own checks on the changed chip | pass | all 9 pass (spare audit with the used-cell table, gate-slack with the SPEF name check, 173 ring to core endpoints bounded); current density 62.3% of the 125 C limit, IR 0.544 / 0.587% at 1.25 times | own-checks |
+| Scan flush (chains unchanged) / four-state simulation of the changed netlist | pass | 4 chains shift their length / no control output unknown | scan-sim, xcheck |
 | ADC capture / display port registers | 0.75 / 0.5 ns | 0.297 / 0.034 ns slow | signoff clocks |
 | Masks that change | Metal1 to Metal3, Via1, Via2 | 0 changes on Via3 to TopMetal2; cells added, removed, resized, moved 0; 56 nets rerouted | signoff frozen |
 | Equivalence with the patched RTL's synthesis, RTL, crossings | pass | pass (the holding flop in the holding register's qualified crossing) | signoff equiv, rtl, crossings |
@@ -195,12 +197,14 @@ Open: these are written down and not closed.
   SIGNOFF_FLAGS=--record` of both levels, the release bars and a plain `make
   signoff` from a clean clone. The `baguio_eco` rows of `runs/signoff.csv`
   come from the development build.
-- The own checks, scan flush, four-state simulation and views of the changed
-  chip have not all run to the end on the final development build; the
-  spare audit with the used-cell table, its failing cases, the start
-  fingerprint's failing case and the ADC format testbench on the changed
-  netlist did (run adc-format-01). The idle window's power of release 1.4
-  and the power report and pinout of the changed chip are not written.
+- The own check `ir-restate` failed on the first run of the changed chip
+  for rounding alone: the run's figure of 0.469583% lay above the rail item
+  printed as 0.46958%. The check now allows the items' printed precision,
+  passed when run again on the same report, and still fails its bad case.
+  The other own checks were then run again by hand, as `make own-checks`
+  stops at its first failure; all pass. The views of the changed chip were
+  not written in that run, and the power report and pinout of the changed
+  chip are not written.
 - Where the router in the scratch copy reads a seam fault of the old wires
   that it cannot mend, it moves neighbours; the script stops it after 16
   rounds and keeps any neighbour that it moved above Metal3 as it was
