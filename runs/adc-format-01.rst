@@ -229,8 +229,11 @@ frozen outline, TopMetal2 spacing 5.00 um, current density 62.3% of the
 (ring_clk to core_clk 173 endpoints, one more than release 1.3, each under
 ``set_max_delay``), the spare audit with the used-cell table (48 clusters),
 gate slack with matching SPEF names (26 enables at every corner) and the
-capture paths (+35.184 ns setup, +0.124 ns hold). The scan flush (4 chains)
-and the four-state simulation of the changed netlist passed.
+capture paths (+35.184 ns setup, +0.124 ns hold). The scan flush (4 chains),
+the four-state simulation and the ADC format testbench of the changed
+netlist passed, and the 12 views were written. The run took 68 min and ended
+in ``signoff-eco: failed: sign-off own-checks``, for the parasitics and the
+rounding of ``ir-restate``.
 
-Not made: the views of the changed chip, and the release runs (fresh clone
-with record, release bars, plain ``make signoff``).
+Not made: the release runs (fresh clone with record, release bars, plain
+``make signoff``), the power report and the pinout of the changed chip.

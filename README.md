@@ -202,9 +202,11 @@ Open: these are written down and not closed.
   printed as 0.46958%. The check now allows the items' printed precision,
   passed when run again on the same report, and still fails its bad case.
   The other own checks were then run again by hand, as `make own-checks`
-  stops at its first failure; all pass. The views of the changed chip were
-  not written in that run, and the power report and pinout of the changed
-  chip are not written.
+  stops at its first failure; all pass. The run ended in `signoff-eco:
+  failed: sign-off own-checks` for these two reasons; its ADC format
+  testbench on the changed netlist and its views (`build/views_eco/`, 12
+  views) passed. The power report and pinout of the changed chip are not
+  written.
 - Where the router in the scratch copy reads a seam fault of the old wires
   that it cannot mend, it moves neighbours; the script stops it after 16
   rounds and keeps any neighbour that it moved above Metal3 as it was
