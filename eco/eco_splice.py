@@ -69,6 +69,83 @@ def snap_vias(old_elements, new_elements):
     return result, snapped
 
 
+# Join the branches to the old wire at shared points, as the router writes wires
+# A branch found by the router in the scratch copy may run over a stretch of
+# the old wire of its own net, or end on it between two of its points. In
+# run adc-format-01 sign-off's extraction left such a branch (the pending
+# flop's clock on clknet_leaf_35) apart from the rest of its net, though LVS
+# and the connectivity check below found the shapes joined. Segments are
+# therefore split where a point of the other side lies inside them on their
+# layer (segment ends, vias, patches), and a branch shape that a segment of
+# the same layer and ends already covers is left out. The union of the
+# shapes stays as it was.
+def seg_box(item):
+    return element_boxes(dbtech, item)[0][1]
+
+
+def inside(point, start, end):
+    (x, y), (x0, y0), (x1, y1) = point, start, end
+    if x0 == x1 == x:
+        return min(y0, y1) < y < max(y0, y1)
+    if y0 == y1 == y:
+        return min(x0, x1) < x < max(x0, x1)
+    return False
+
+
+def points_of(elements):
+    points = {}
+    for item in elements:
+        if item[0] == 'seg':
+            for end in (item[2], item[3]):
+                points.setdefault(item[1], set()).add((end[0], end[1]))
+        elif item[0] == 'via':
+            via = dbtech.findVia(item[1])
+            for layer in (via.getBottomLayer(), via.getTopLayer()):
+                points.setdefault(layer.getName(), set()).add(tuple(item[2]))
+        else:
+            points.setdefault(item[1], set()).add(tuple(item[2]))
+    return points
+
+
+def split_at(item, points):
+    start, end = item[2], item[3]
+    cuts = sorted((p for p in points.get(item[1], ()) if inside(p, start[:2], end[:2])),
+                  key=lambda p: abs(p[0] - start[0]) + abs(p[1] - start[1]))
+    chain = [start] + [(x, y, None) for x, y in cuts] + [end]
+    return [('seg', item[1], a, b, item[4]) for a, b in zip(chain, chain[1:])]
+
+
+# Old segments are split only at the branches' points, which lie on Metal1 to
+# Metal3; branch segments also at the old wire's points. Only branch shapes
+# are left out, never an old one, so every layer above Metal3 keeps its
+# wire as it was.
+def normalize(old, new):
+    new_points = points_of(new)
+    both_points = points_of(old + new)
+    old_split = [s for item in old for s in (split_at(item, new_points) if item[0] == 'seg' else [item])]
+    new_split = [s for item in new for s in (split_at(item, both_points) if item[0] == 'seg' else [item])]
+    kept = list(old_split)
+    dropped = 0
+    for item in new_split:
+        if item[0] == 'via':
+            if any(o[0] == 'via' and o[1] == item[1] and tuple(o[2]) == tuple(item[2]) for o in kept):
+                dropped += 1
+                continue
+        elif item[0] == 'seg':
+            ends = {item[2][:2], item[3][:2]}
+            box = seg_box(item)
+            rule = item[4].getName() if item[4] is not None else None
+            if any(o[0] == 'seg' and o[1] == item[1] and {o[2][:2], o[3][:2]} == ends
+                   and (o[4].getName() if o[4] is not None else None) == rule
+                   and all(c <= v for c, v in zip(seg_box(o)[:2], box[:2]))
+                   and all(c >= v for c, v in zip(seg_box(o)[2:], box[2:])) for o in kept):
+                dropped += 1
+                continue
+        kept.append(item)
+    splits = len(old_split) + len(new_split) - len(old) - len(new)
+    return kept, splits, dropped
+
+
 lines = ["net\tmode\told_elements\told_wire\tnew_elements\tpins"]
 for name in sorted(routes):
     route = routes[name]
@@ -88,7 +165,12 @@ for name in sorted(routes):
         if snapped:
             say(f"{name}: {snapped} new vias landed on the old via of the same pin")
         routes[name]["elements"] = [list(e[:-1]) for e in elements]
-        encode(block, net, elements, append=net.getWire() is not None)
+        whole, splits, dropped = normalize(decode(net), elements)
+        if splits or dropped:
+            say(f"{name}: {splits} segments split where a branch meets them, {dropped} covered shapes left out")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        encode(block, net, whole)
         before_text = "kept"
     lines.append(f"{name}\t{route['mode']}\t{before}\t{before_text}\t{len(elements)}\t{len(net.getITerms())}")
 
