@@ -8,7 +8,7 @@ cause, fix and figures, grid-01 the current density at 125 C and the
 supply pad straps of release 1.1, power-02 where the power of release 1.1
 goes, clocks-02 the clock tree for the 26 gates of release 1.2, clocks-03
 the spare gates and the balancing on global routes of release 1.3, and
-adc-format-01 the metal-only change of release 1.4. Slacks are at
+adc-format-01 and adc-format-02 the metal-only change of release 1.4. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
 Area is placed standard-cell area without fill, and cells are the logic
 cells of synthesis. A dash means that the run did not reach or measure the
@@ -173,6 +173,16 @@ figure. From route-02 on the figures are sign-off's.
      - +0.180
      - 0.000
      - +0.053
+     - -
+     - 0
+     - 864,638
+     - 42,355
+   * - adc-format-02
+     - 0df4613
+     - release 1.4 on the development build: branches joined at shared points; ``parasitics``, ``frozen`` and ``routing`` of ``baguio_eco`` alone pass
+     - -
+     - -
+     - -
      - -
      - 0
      - 864,638
