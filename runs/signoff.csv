@@ -32,7 +32,7 @@ baguio_eco,hold_slack_ns,0.052657
 baguio_eco,max_delays_ns,8
 baguio_eco,multicycles,3
 baguio_eco,period_ns,8.333
-baguio_eco,power_mw,82.9568
+baguio_eco,power_mw,82.9574
 baguio_eco,setup_slack_ns,0.179624
 baguio_eco,synth_cells,42355
 baguio_eco,timed_endpoints,34073
