@@ -384,7 +384,7 @@ when its check fails on a damaged copy.
      - ``eco/eco_connect.py``, which sorts each load by the registers that it
        reaches, moves only those in DC removal and stops on any other shared
        load; ``equiv`` and ``rtl``; scan-sim on the changed netlist in
-       signoff-eco
+       signoff-eco (release-1.4: equiv 6 of 6, rtl 6 of 6, 4 chains flushed)
    * - U2
      - The qualified crossing names ``u_core.u_ring.holding_config``, and the
        new holding bit is a spare flop, so its path into the pending bit
@@ -393,7 +393,7 @@ when its check fails on a damaged copy.
      - The configuration of ``baguio_eco`` adds ``spare_2_1_ff_0`` to the
        holding register's qualified crossing, with the same reason.
      - the qualified crossing entry of ``baguio_eco`` and its ``crossings``
-       check
+       check (release-1.4: 10 of 10)
    * - U3
      - The spare audit requires every spare input on a tie, every output
        open, each flop's clock on its cluster gate and no spare pin on a scan
@@ -406,7 +406,8 @@ when its check fails on a damaged copy.
        nets and every other spare by the rules of release 1.3.
      - spare-audit with ``SPARE_USED`` in the own checks of signoff-eco;
        spare-audit-used-bad (a listed pin moved to a register's output, a
-       row naming a missing cell, a row naming a missing pin)
+       row naming a missing cell, a row naming a missing pin); release-1.4:
+       48 clusters pass, 40 listed pins of 12 cells on their nets
    * - U4
      - ``[frozen]`` compares the shapes of every net on each held layer.
        Rerouting a net whose pins change destroys its whole wiring, so a
@@ -424,9 +425,10 @@ when its check fails on a damaged copy.
      - ``frozen`` with Via3 to TopMetal2 held; ``eco/eco_branches.py``, which
        routes only the branch pins in a scratch copy with the old wires as
        fixed shapes and stops on a rerouted net with wires above Metal3;
-       ``eco/eco_splice.py``, which appends the branches and checks their
-       spacing to every other net and that each changed net joins all its
-       pins
+       ``eco/eco_splice.py``, which joins the branches to the old wires at
+       shared points and checks their spacing to every other net and that
+       each changed net joins all its pins; release-1.4: ``frozen`` 16 of
+       16, 0 changes from Via3 up, ``parasitics`` 3 of 3
    * - U5
      - make takes the RTL list from ``design.json``, and the Makefile sets
        the synthesis and outline settings, none of them locked. An edit for
@@ -439,7 +441,8 @@ when its check fails on a damaged copy.
        of release 1.3's final database before the change begins.
      - ``lock`` with ``design.json`` locked; ``eco/design.json``;
        eco-start-check ahead of ``eco/eco_connect.py``; eco-start-check-bad
-       (a cell moved by one site and a wire segment shifted by one track)
+       (a cell moved by one site and a wire segment shifted by one track);
+       release-1.4: the rebuilt start matched in all 18 items
 
 Directed tests
 --------------

@@ -1054,9 +1054,15 @@ wires. Every net is guided on Metal1 to Metal3, guides above Metal3 are
 dropped, and the detailed router routes only the nets without wires. Where
 the router moves a neighbour to make room, the change takes that neighbour
 over whole if it moved only on Metal1 to Metal3, and stops otherwise.
-``eco/eco_splice.py`` appends the branches to the connected database. It
-checks that no new wire comes closer than the layer's spacing to a wire of
-any other net, and that each changed net joins all its pins in one piece.
+``eco/eco_splice.py`` adds the branches to the connected database. Where a
+branch meets the old wire of its net, the old segment is split at the meeting
+point and a branch shape that an old one already covers is left out, so that
+branch and old wire share a point. Without this, sign-off's extraction left a
+branch that landed between two points of the old wire apart from its net
+(run records adc-format-01 and adc-format-02). The union of the shapes, and every layer
+above Metal3, stay as they were. The splice checks that no new wire comes
+closer than the layer's spacing to a wire of any other net, and that each
+changed net joins all its pins in one piece.
 
 The new wires lie on Metal1 to Metal3 with Via1 and Via2. Via3 and every layer
 above it are held, so the change costs five masks: Metal1, Via1, Metal2, Via2
@@ -1220,14 +1226,12 @@ Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Every check of sign-off must pass at both levels, and every figure that
-release 1.3 meets must still be met. So far release 1.4 has been built and
-run through sign-off on the development build only. The record run from a
-fresh clone, the release bars and a plain ``make signoff`` from a clean clone
-are still to be made. The table gives the targets that the change adds.
-Skew is the own clock check's figure over the functional ``core_clk`` sinks
-at the slow corner, every spare flop included (sign-off's arrivals give
-0.345 ns for both). Release 1.4's figures come from run adc-format-01 on
-the development build.
+release 1.3 meets must still be met. Both levels passed sign-off in run
+release-1.4, from a fresh clone of commit 0df4613. The table gives the
+targets that the change adds, with release 1.3's figures from the same run's
+rebuild of release 1.3. Skew is the own clock check's figure over the
+functional ``core_clk`` sinks at the slow corner, every spare flop included
+(sign-off's arrivals give 0.345 ns for both).
 
 ===================================  =================  ===========  ==========================
 Figure                               Target             Release 1.3  Release 1.4

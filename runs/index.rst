@@ -8,7 +8,8 @@ cause, fix and figures, grid-01 the current density at 125 C and the
 supply pad straps of release 1.1, power-02 where the power of release 1.1
 goes, clocks-02 the clock tree for the 26 gates of release 1.2, clocks-03
 the spare gates and the balancing on global routes of release 1.3, and
-adc-format-01 and adc-format-02 the metal-only change of release 1.4. Slacks are at
+adc-format-01 and adc-format-02 the metal-only change of release 1.4, and
+release-1.4 its release run. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
 Area is placed standard-cell area without fill, and cells are the logic
 cells of synthesis. A dash means that the run did not reach or measure the
@@ -186,4 +187,14 @@ figure. From route-02 on the figures are sign-off's.
      - -
      - 0
      - 864,638
+     - 42,355
+   * - release-1.4
+     - 0df4613
+     - release 1.3 rebuilt and the change made from a fresh clone, whole sign-off of both levels: SIGNOFF PASS (``baguio`` 29, ``baguio_eco`` 30 checks)
+     - +0.180
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 863,152
      - 42,355

@@ -9,6 +9,64 @@ of up to four pairs per bearing in SRAM, and streams one 16-bit word per range
 bin to the display processor. The core runs at 120 MHz with eight 512x32 SRAMs
 and 71 pads on a 2.3935 mm square die.
 
+## Status
+
+The chip is **signed off** as release 1.4, which adds `adc_format` (frame
+bit 41: 0 two's complement, the reset value; 1 offset binary, for which the
+core inverts bit 13 of each I and Q sample ahead of DC removal) as a
+metal-only change on release 1.3's final database: 12 spare cells rewired,
+new wires on Metal1 to Metal3 with Via1 and Via2 only, every cell, filler and
+wire above Metal3 where it was. The change is a script on the rebuilt
+release 1.3 database (`eco/`, `mk/eco.mk`), judged by a sign-off level of
+its own, `baguio_eco` (`signoff/baguio_eco.toml`, the same locked limits,
+with a `[frozen]` table that holds Via3 and every layer above).
+
+From a fresh clone of commit 0df4613 with an empty build folder, `make
+signoff SIGNOFF_FLAGS=--record` (run release-1.4, 2 h 38 min at 8 threads)
+rebuilt release 1.3, signed it off (`SIGNOFF PASS baguio: 29 passed`),
+compared its final database with the committed fingerprint of release 1.3
+(all 18 items match), made the change, and signed off the changed chip:
+`SIGNOFF PASS baguio_eco: 30 passed`, with `[frozen]` finding 0 changes to
+ports, pins, pin order, outline, placement, base layers, clock tree (the
+three new flops excepted) and every layer from Via3 up. Every own check, the
+scan flush and the four-state simulation passed on both chips, and the ADC
+format testbench passed all five cases on the changed netlist.
+The release bars (`make signoff-release`, runs of their own on the same
+build, from the checkout that holds the record, commit a02c07c) end in
+`SIGNOFF PASS baguio: 30 passed` and `SIGNOFF PASS baguio_eco: 31 passed`,
+the lock and the record included.
+A plain `make signoff` from a second fresh clone of 0df4613, run at the same
+time, compared the record and passed at both levels (`SIGNOFF PASS baguio:
+30 passed`, `SIGNOFF PASS baguio_eco: 31 passed`, every own check passed).
+`runs/signoff.csv` holds the figures of both levels from run release-1.4,
+and `runs/release-1.4.rst` is its record.
+
+![Changed chip](doc/figures/baguio_eco_routed.png)
+
+The picture shows the changed chip of run release-1.4 before fill, with the
+five clusters whose cells the change uses marked in red.
+
+| Release 1.4 target (run release-1.4, commit 0df4613) | Limit | Measured | Check |
+|---|---|---|---|
+| Chip power, last B pulse / BIST / idle | release 1.3 (82.94 / 42.08 / 18.66 mW) within 0.2 mW | 82.96 / 42.10 / 18.68 mW | signoff power, power report |
+| Setup / hold slack, each mode and corner | 0 ns; a loss over 50 ps explained | unchanged within 1 ps at every mode and corner (func slow +0.180, hold +0.053 ns) | signoff slack, `make eco-slack` |
+| Core clock skew over functional sinks, slow / typ / fast; insertion | 0.45 ns; 3.5 ns | 0.362 / 0.296 / 0.258 ns (own check, every spare flop included), 0.345 / 0.282 / 0.246 ns by sign-off's arrivals; insertion 2.65 / 1.76 / 1.24 ns | clock-latency, signoff timing |
+| Own checks on the changed chip | pass | all 9 pass (spare audit with the used-cell table, gate-slack with the SPEF name check, 173 ring to core endpoints bounded); current density 62.3% of the 125 C limit, IR 0.544 / 0.587% at 1.25 times | own-checks |
+| Scan flush (chains unchanged) / four-state simulation of the changed netlist | pass | 4 chains shift their length / no control output unknown | scan-sim, xcheck |
+| ADC capture / display port registers | 0.75 / 0.5 ns | 0.297 / 0.034 ns slow | signoff clocks |
+| Masks that change | Metal1 to Metal3, Via1, Via2 | 0 changes on Via3 to TopMetal2; cells added, removed, resized, moved 0; 56 nets rerouted | signoff frozen |
+| Equivalence with the patched RTL's synthesis, RTL, crossings | pass | pass (the holding flop in the holding register's qualified crossing) | signoff equiv, rtl, crossings |
+| DRC with density, LVS, routing, antennas, parasitics | clean, complete | clean; every loaded net extracted | signoff drc, lvs, routing, antenna, parasitics |
+| ADC format testbench on the patched RTL / changed netlist | all pass, failing on release 1.3 | 5 of 5 / 5 of 5; every case fails on the frozen RTL and on release 1.3's netlist | eco-bench, eco-bench-netlist |
+| Locked testbench on the patched RTL and the changed netlist | all pass | 11 of 11, 4 starts each on the netlist, BIST on all 8 macros included | signoff bench, gatesim |
+| Mutants / coverage on the patched RTL | release 1.3's 90% / 95%, 99.76% / 99.69% | 90.0% / 95.0%, 99.765% / 99.692% | signoff mutants, coverage |
+| Idle core power; average chip power at a 250 us / 1 ms interval | - | 9.11 mW; 32.35 / 22.10 mW (release 1.3: 9.09; 32.33 / 22.08) | power report |
+
+The power report (`doc/power.rst`) and the pinout (`doc/pinout.rst`) are
+those of run release-1.4's changed chip; its pads are release 1.3's. The
+rest of this section describes release 1.3, the database that the change
+starts from; run release-1.4 rebuilt it with the same figures.
+
 ![Routed chip](doc/figures/baguio_routed.png)
 
 The picture shows the routed chip of run release-1.3 before fill: the pad
@@ -17,57 +75,8 @@ macros (north-east) and integration macros (south-east) around their 110 um
 channels, the correlator in the west, the TopMetal power grid, and the 48
 spare clusters, marked in red.
 
-## Status
-
-Release 1.4 adds `adc_format` (frame bit 41: 0 two's complement, the reset
-value; 1 offset binary, for which the core inverts bit 13 of each I and Q
-sample ahead of DC removal) as a metal-only change on release 1.3's final
-database: 12 spare cells rewired, new wires on Metal1 to Metal3 with Via1 and
-Via2 only, every cell, filler and wire above Metal3 where it was. The change
-is a script on the rebuilt release 1.3 database (`eco/`, `mk/eco.mk`), and
-it is judged by a sign-off level of its own, `baguio_eco`
-(`signoff/baguio_eco.toml`, the same locked limits, with a `[frozen]` table
-that holds Via3 and every layer above). On the development build (its
-release 1.3 start matches the fingerprint in all 18 items), `make
-signoff-eco SIGNOFF_FLAGS=--record` (run adc-format-01, commit e71e59d's
-scripts) ended in `SIGNOFF FAIL baguio_eco: 29 passed; failed: parasitics`.
-Every other check passed: `[frozen]` with 0 changes to ports, pins, pin
-order, outline, placement, base layers, clock tree (the three new flops
-excepted) and every layer from Via3 up, equivalence with the patched RTL's
-synthesis, `rtl`, crossings, DRC with density, LVS, routing, antennas,
-timing in both modes at every corner, and the testbench on the changed
-netlist. The one failure: the extractor gives the clock leaf
-`clknet_leaf_35_core_clk_pad_regs` no resistance from the new branch to the
-rest of the net, although LVS, the router's checker and the change's own
-connectivity check find it joined (see Open).
-
-![Changed chip](doc/figures/baguio_eco_routed.png)
-
-The second picture shows the changed chip of run adc-format-01 before fill,
-with the five clusters whose cells the change uses marked in red.
-
-The release runs of 1.4 have not been made yet: the fresh-clone run of
-`make signoff SIGNOFF_FLAGS=--record`, which rebuilds release 1.3, signs off
-both levels and records them, the release bars, and a plain `make signoff`
-from a clean clone. Release 1.3 below remains the signed-off release.
-
-| Release 1.4 target (run adc-format-01, development build) | Limit | Measured | Check |
-|---|---|---|---|
-| Chip power, last B pulse / BIST / idle | release 1.3 (82.94 / 42.08 / 18.66 mW) within 0.2 mW | 82.96 / 42.10 / 18.68 mW | signoff power |
-| Setup / hold slack, each mode and corner | 0 ns; a loss over 50 ps explained | unchanged within 1 ps at every mode and corner (func slow +0.180, hold +0.053 ns) | signoff slack, `make eco-slack` |
-| Core clock skew over functional sinks, slow / typ / fast; insertion | 0.45 ns; 3.5 ns | 0.362 / 0.296 / 0.258 ns (own check, every spare flop included), 0.345 / 0.282 / 0.246 ns by sign-off's arrivals; insertion 2.65 / 1.76 / 1.24 ns | clock-latency, signoff timing |
-| Own checks on the changed chip | pass | all 9 pass (spare audit with the used-cell table, gate-slack with the SPEF name check, 173 ring to core endpoints bounded); current density 62.3% of the 125 C limit, IR 0.544 / 0.587% at 1.25 times | own-checks |
-| Scan flush (chains unchanged) / four-state simulation of the changed netlist | pass | 4 chains shift their length / no control output unknown | scan-sim, xcheck |
-| ADC capture / display port registers | 0.75 / 0.5 ns | 0.297 / 0.034 ns slow | signoff clocks |
-| Masks that change | Metal1 to Metal3, Via1, Via2 | 0 changes on Via3 to TopMetal2; cells added, removed, resized, moved 0; 56 nets rerouted | signoff frozen |
-| Equivalence with the patched RTL's synthesis, RTL, crossings | pass | pass (the holding flop in the holding register's qualified crossing) | signoff equiv, rtl, crossings |
-| DRC with density, LVS, routing, antennas | clean | clean | signoff drc, lvs, routing, antenna |
-| Parasitics of every loaded net | complete | 1 of 51,704 nets partial (`clknet_leaf_35_core_clk_pad_regs`) | signoff parasitics |
-| ADC format testbench on the patched RTL / changed netlist | all pass, failing on release 1.3 | 5 of 5 / 5 of 5; every case fails on the frozen RTL and on release 1.3's netlist | eco-bench, eco-bench-netlist |
-| Locked testbench on the patched RTL and the changed netlist | all pass | 11 of 11, 4 starts each on the netlist, BIST on all 8 macros included | signoff bench, gatesim |
-| Mutants / coverage on the patched RTL | release 1.3's 90% / 95%, 99.76% / 99.69% | 90.0% / 95.0%, 99.765% / 99.692% | signoff mutants, coverage |
-
-The chip is **signed off** as release 1.3: the whole `signoff run` ends in
+Release 1.3 was signed off on its own before the change:
+the whole `signoff run` ends in
 `SIGNOFF PASS` (29 checks passed, the lock included; the
 record was written by that run), and every own check, the scan flush and the
 four-state simulation of the final netlist pass. It was built from a fresh
@@ -89,7 +98,8 @@ notes, section Metal-only changes). The clock tree is now balanced on
 global-route parasitics, which brought the core clock skew back from 0.552 ns
 to 0.362 ns at the slow corner (run record clocks-03). All figures
 below come from run release-1.3 (commit e6c2007); the commits after it
-change no part of the chip.
+leave release 1.3's database as it was (run release-1.4 rebuilt it with the
+same figures), and change the chip only by the metal-only change above.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -180,33 +190,18 @@ sealed GDS on the frozen 2,393.5 um outline, with spare clusters, a gated
 clock tree fed from trunk taps and balanced on global routes, supply pad
 straps, lockup latches, a scripted routed ECO and per-corner timing that
 matches sign-off; the whole sign-off; the power report, pinout, integration
-notes with the metal-only change procedure, and hand-off views.
+notes with the metal-only change procedure, and hand-off views; release
+1.4's metal-only change, with its patches, testbench, start fingerprint,
+change scripts, sign-off level and views.
 
 Open: these are written down and not closed.
 
-- Release 1.4 is not signed off. Its level `baguio_eco` fails only
-  `parasitics` on the development build: OpenRCX leaves the new branch of
-  `clknet_leaf_35_core_clk_pad_regs` (to `spare_2_2_ff_0/CLK`) without a
-  resistor to the rest of the net. The branch lands on the spot where the
-  old via reaches the pin of `config_pending[96]`, and the change's splice
-  left out its own, identical via. Keeping that via (tried on a copy, with
-  sign-off's `parasitics` alone) gave a second such net (`net11555`), so
-  the cause lies in how the appended paths meet the old ones, not in the via.
-  Not yet tried: re-encoding each changed net's wire as one ordered tree.
-- The release runs of 1.4 were not made: a fresh-clone `make signoff
-  SIGNOFF_FLAGS=--record` of both levels, the release bars and a plain `make
-  signoff` from a clean clone. The `baguio_eco` rows of `runs/signoff.csv`
-  come from the development build.
-- The own check `ir-restate` failed on the first run of the changed chip
-  for rounding alone: the run's figure of 0.469583% lay above the rail item
-  printed as 0.46958%. The check now allows the items' printed precision,
-  passed when run again on the same report, and still fails its bad case.
-  The other own checks were then run again by hand, as `make own-checks`
-  stops at its first failure; all pass. The run ended in `signoff-eco:
-  failed: sign-off own-checks` for these two reasons; its ADC format
-  testbench on the changed netlist and its views (`build/views_eco/`, 12
-  views) passed. The power report and pinout of the changed chip are not
-  written.
+- The plain `make signoff` of release 1.4 ran from a clone of 0df4613, at
+  the same time as the record run, and not again from a clone of the landed
+  commit; the commits after 0df4613 change only the record, run records and
+  documents, which make does not read. Its `baguio_eco` level compared the
+  development build's record rows (adc-format-01), which the record run then
+  renewed (B-pulse power 82.9568 to 82.9574 mW).
 - Where the router in the scratch copy reads a seam fault of the old wires
   that it cannot mend, it moves neighbours; the script stops it after 16
   rounds and keeps any neighbour that it moved above Metal3 as it was
@@ -215,9 +210,13 @@ Open: these are written down and not closed.
 - `[frozen]` names only the three new flops under `except`: the tool fails
   on a name that matches no change, and no kept item lists the nine other
   used cells.
+- CI runs `baguio_eco`'s lock, design and bench and the ADC format
+  testbench, but not the level's coverage and mutants (about 6 minutes),
+  which only `make signoff` runs.
 
-- Chip power in the last B pulse is 82.94 mW, 0.16 mW over release 1.2's
-  82.28 mW plus 0.5 mW. The spare cells and their closed feed draw 0.03 mW;
+- Chip power in the last B pulse is 82.94 mW in release 1.3 and 82.96 mW in
+  release 1.4, 0.16 and 0.18 mW over release 1.2's 82.28 mW plus 0.5 mW; a
+  change in the metal cannot move it. The spare cells and their closed feed draw 0.03 mW;
   the rest is the gated clock trees of the data path, which drew 0.59 mW more
   than in release 1.2 in the development build's breakdown (36 more tree
   buffers below the gates, mostly in the correlator and history trees),
