@@ -14,8 +14,9 @@ design in the Baguio-PC specification. Rules taken from either are cited here
 by section. The pad positions and bond pad centres are listed in the
 Baguio-PC pinout, which is generated from the final layout.
 
-The chip is signed off (run release-1.3). Its remaining limitations are
-listed at the end of these notes.
+The chip is signed off as release 1.4 (run release-1.4): release 1.3,
+rebuilt, and the metal-only change that adds ``adc_format`` on it. Its
+remaining limitations are listed at the end of these notes.
 
 Supplies
 --------
@@ -274,38 +275,43 @@ Chain  Flops  Latches  First flop (at ``scan_in``)                   Last flop (
 3      1,482  0        ``u_core.u_integrator.u_ram2.read_data[18]``  ``u_core.u_integrator.u_ram3.read_data[31]``
 =====  =====  =======  ============================================  ============================================
 
-Results of run release-1.3
+Results of run release-1.4
 --------------------------
 
-The figures below come from the signed-off chip of run release-1.3 (commit
-e6c2007) on its 2.3935 mm die. Power is the sign-off figure at the typical
-corner. The peak is the last B pulse of the workload run, a full four-pair
-bearing under full-scale sea clutter. The Baguio-PC power report gives every
-figure per rail, layer and pad, and the breakdown against release 1.1.
+The figures below come from run release-1.4 (commit 0df4613) on the
+2.3935 mm die: release 1.3 as make rebuilds it, with the same figures as
+its own run release-1.3 (commit e6c2007), and the changed chip of release
+1.4. Power is the sign-off figure at the typical corner. The peak is the
+last B pulse of the workload run, a full four-pair bearing under full-scale
+sea clutter. The Baguio-PC power report gives every figure of release 1.4
+per rail, layer and pad, and the breakdown against release 1.1.
 
-==========================================  ===============================
-Figure                                      Run release-1.3
-==========================================  ===============================
-Power, last B pulse                         82.9 mW, 28.7 mW of it in the
-                                            output pads on the I/O supply
-Power, BIST interval and idle               42.1 mW and 18.7 mW
-Idle core power (VDD, no pads or macros)    9.1 mW
-Average power, one sweep per 250 us / 1 ms  32.3 mW / 22.1 mW
-Static drop at peak power                   0.435% VDD, 0.469% VSS; 0.544%
-                                            and 0.587% at 1.25 times
-                                            (limit 2%)
-Worst current density at 1.25 times         62.3% of the DC limit at 125 C
-Current per supply pad at 1.25 times        5.6 to 17.8 mA
-Setup slack, slow corner, func and shift    +0.180 ns and +3.974 ns
-Hold slack, every mode and corner           +0.053 ns worst
-Display outputs, hold and setup             +0.41 ns and +5.07 ns worst
-Core clock insertion delay from the pad     2.65 ns slow, 1.24 ns fast
-Core clock skew, every functional sink      0.36 ns slow, 0.26 ns fast
-Scan chain lengths                          1,482 flops in each of the four
-Spare clusters                              48; every row point outside
-                                            the macro groups lies within
+==========================================  ===========================  ===========================
+Figure                                      Release 1.3                  Release 1.4
+==========================================  ===========================  ===========================
+Power, last B pulse                         82.94 mW, 28.67 mW of it in  82.96 mW, 28.67 mW of it in
+                                            the output pads on the I/O   the output pads on the I/O
+                                            supply                       supply
+Power, BIST interval and idle               42.08 mW and 18.66 mW        42.10 mW and 18.68 mW
+Idle core power (VDD, no pads or macros)    9.09 mW                      9.11 mW
+Average power, one sweep per 250 us / 1 ms  32.33 mW / 22.08 mW          32.35 mW / 22.10 mW
+Static drop at peak power                   0.435% VDD, 0.469% VSS;      0.435% VDD, 0.470% VSS;
+                                            0.544% and 0.587% at 1.25    0.544% and 0.587% at 1.25
+                                            times (limit 2%)             times (limit 2%)
+Worst current density at 1.25 times         62.3% of the DC limit at     62.3% of the DC limit at
+                                            125 C                        125 C
+Current per supply pad at 1.25 times        5.6 to 17.8 mA               5.6 to 17.8 mA
+Setup slack, slow corner, func and shift    +0.180 ns and +3.974 ns      +0.180 ns and +3.973 ns
+Hold slack, every mode and corner           +0.053 ns worst              +0.053 ns worst
+Display outputs, hold and setup             +0.41 ns and +5.06 ns worst  +0.41 ns and +5.06 ns worst
+Core clock insertion delay from the pad     2.65 ns slow, 1.24 ns fast   2.65 ns slow, 1.24 ns fast
+Core clock skew, every functional sink      0.36 ns slow, 0.26 ns fast   0.36 ns slow, 0.26 ns fast
+Scan chain lengths                          1,482 flops in each of the   1,482 flops in each of the
+                                            four                         four
+Spare clusters                              48; every row point outside  48, of which 5 give 12
+                                            the macro groups is within   cells to the change
                                             151 um of one
-==========================================  ===============================
+==========================================  ===========================  ===========================
 
 Metal-only changes
 ------------------
@@ -452,7 +458,8 @@ sign-off.
 Limitations and open items
 --------------------------
 
-The whole sign-off of run release-1.3 passed. These limitations remain.
+The whole sign-off of run release-1.4 passed at both levels, release 1.3
+rebuilt and the changed chip. These limitations remain.
 
 - Capture is timed only at the shift rate of 25 MHz, by the shift mode, which
   covers stuck-at capture. At-speed capture is not planned, and no test
@@ -461,9 +468,6 @@ The whole sign-off of run release-1.3 passed. These limitations remain.
 - A register that a metal-only change adds from a spare flop is not in the
   scan chains. In release 1.4 these are the holding, pending and active bits
   of ``adc_format``.
-- Release 1.4 has so far been built and run through sign-off on the
-  development build only. Its record run from a fresh clone, the release bars
-  and a plain ``make signoff`` from a clean clone are still to be made.
 - The BIST failure path (``bist_state`` 3) is not reached in simulation,
   because no input at the pins can make the fault-free macro models return a
   wrong word.

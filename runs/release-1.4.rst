@@ -189,7 +189,7 @@ Core utilization on the frozen outline      -                     53.0%         
 Cell area, sign-off (um2)                   -                     864,638                   864,638
 Synthesized cells (reference netlist)       -                     42,272                    42,355 (patched RTL)
 Mutants, all / control                      90% / 95% (1.3)       90.0% / 95.0%             90.0% / 95.0%
-Coverage, lines / branches                  99.76% / 99.69% (1.3) 99.765% / 99.692%         99.765% / 99.692%
+Coverage, lines / branches                  99.76 / 99.69% (1.3)  99.765% / 99.692%         99.765% / 99.692%
 ==========================================  ====================  ========================  ========================
 
 Worst slack of each mode and corner (``make eco-slack`` on this run):
