@@ -116,8 +116,21 @@ compared their record and passed:
    signoff-eco: SIGNOFF PASS, and every own check passed
    signoff: SIGNOFF PASS at both levels, and every own check passed
 
-It was not run again from a clone of the landed commit, whose code is the
-same.
+A second plain ``make signoff`` from a fresh clone of e3b664b, whose code is
+that of 0df4613 and of the landed commit (the commits between change only
+documents and run records), ran alone from 10:48. By 12:59 it had passed
+release 1.3 and the sign-off of the changed chip:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own-checks: 9 passed
+   SIGNOFF PASS baguio_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its power runs, own checks, ADC format testbench and views of the changed
+chip had not ended when the session's time ran out; that run is not
+complete, and the complete plain run is the one from 0df4613 above.
 
 CI (``.ci/run`` on a clean clone of 792b8d4, which adds the regenerated
 power report and pinout to the record commit, empty HOME, 4 threads) ended

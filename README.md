@@ -196,12 +196,18 @@ change scripts, sign-off level and views.
 
 Open: these are written down and not closed.
 
-- The plain `make signoff` of release 1.4 ran from a clone of 0df4613, at
-  the same time as the record run, and not again from a clone of the landed
-  commit; the commits after 0df4613 change only the record, run records and
-  documents, which make does not read. Its `baguio_eco` level compared the
-  development build's record rows (adc-format-01), which the record run then
-  renewed (B-pulse power 82.9568 to 82.9574 mW).
+- The complete plain `make signoff` of release 1.4 ran from a clone of
+  0df4613, at the same time as the record run; its `baguio_eco` level
+  compared the development build's record rows (adc-format-01), which the
+  record run then renewed (B-pulse power 82.9568 to 82.9574 mW). A second
+  plain run from a clean clone of e3b664b, whose code is the landed code (the
+  later commits change only documents and run records), started at 10:48
+  and had by 12:59 passed release 1.3 (`SIGNOFF PASS baguio: 30 passed`, the
+  record compared 21 of 21, own checks, scan flush, four-state simulation and
+  views) and ended the sign-off of the changed chip with `SIGNOFF PASS baguio_eco: 31 passed; not applicable: rebuilt, levels, faults`. Its
+  power runs, own checks, ADC format testbench and views of the changed chip
+  had not ended when the session's time ran out, so that run is not
+  complete.
 - Where the router in the scratch copy reads a seam fault of the old wires
   that it cannot mend, it moves neighbours; the script stops it after 16
   rounds and keeps any neighbour that it moved above Metal3 as it was
