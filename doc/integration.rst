@@ -121,8 +121,11 @@ A sweep processes one range bin every three core cycles, so ``core_clk`` must
 stay at three times the ADC sample rate. The ADC FIFO and its prefill absorb a
 mismatch of 1,000 ppm either way between ``adc_clk`` and a third of
 ``core_clk`` over the longest sweep (Baguio-PC specification, section Sizes
-and margins). A larger mismatch overflows or empties the FIFO and sets
-``fifo_error``.
+and margins). Each trigger must leave at least three samples between the last
+sample that the sweep before reads and the sample that it tags, so that the
+FIFO can shed the words that a fast ``adc_clk`` adds (Baguio-PC interface,
+section Trigger handling). A larger mismatch or a closer trigger can overflow
+or empty the FIFO and set ``fifo_error``.
 
 Pin timing
 ----------

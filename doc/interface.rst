@@ -166,6 +166,10 @@ Trigger handling
    * - BIST running
      - Dropped. ``dropped`` counts it.
 
+Each trigger must leave at least three samples between the last sample of the
+sweep before and the sample that it tags (sample S + 3 or later), so that the
+FIFO can shed the words that a fast ``adc_clk`` adds.
+
 A trigger that aborts a sweep is seen when its tagged sample is read, so a
 trigger during the prefill of a sweep also aborts it. After an abort the next
 bearing starts at the next trigger whose flag is A. If the aborted sweep was

@@ -1414,6 +1414,10 @@ FIFO depth and prefill
    sees at least 4 words, so it never runs empty. The write side sees the
    read pointer up to three ``adc_clk`` cycles late, so it sees at most
    12 + 3 = 15 words before a write and never finds the 16-word FIFO full.
+   This sizing rests on the trigger spacing that the Baguio-PC interface,
+   section Trigger handling, requires. Sweep control drops the untagged
+   samples between two sweeps, which sheds the words that a fast ``adc_clk``
+   added during the sweep before, so every sweep starts at 8 or 9 words.
    The testbench runs adc_fast and adc_slow check this over a full bearing.
 
 Verification
