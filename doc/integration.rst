@@ -215,8 +215,8 @@ BIST runs a March C- test of all eight SRAMs in functional mode on
 ``core_clk``. To start it, write a frame with ``write`` and ``bist_start`` set.
 The write also loads the configuration fields, so send the configuration that
 you want to keep with it. BIST starts at once when no sweep is running, or at
-the end of the running sweep, and abandons the bearing either way. It takes
-20,491 core cycles (171 us at 120 MHz) from the command to the result.
+the end of the running sweep, and abandons the bearing either way. How long
+it takes is given in the Baguio-PC interface, section Memory BIST.
 
 While BIST runs, triggers are dropped and counted in ``dropped``. A core reset
 aborts it and returns ``bist_state`` to 0, and a second ``bist_start`` while it
@@ -234,9 +234,9 @@ Field            Status bit  Meaning
                              and I0 to I3 in bits 8 to 11 of the status word
 ===============  ==========  ====================================================
 
-Poll the status until ``bist_state`` is 2 or 3. Allow 171 us for the test, plus
-up to 1 us each for the command to reach the core and for the status to reach
-the ring.
+Poll the status until ``bist_state`` is 2 or 3. Allow the time from the load
+edge that the Baguio-PC interface gives in section Memory BIST, plus the time
+for the status to reach the ring that it gives in section Status word.
 
 Scan test
 ---------

@@ -478,8 +478,13 @@ Memory BIST
 A ``bist_start`` command starts a March C- test (10N) of all eight SRAMs. It
 acts at once when no sweep is running, or at the end of the running sweep.
 Either way the bearing is abandoned. BIST tests one history and one
-integration macro at a time, H0 with I0 first, and takes 20,491 core cycles
-(171 us) from the command to the result. Triggers during BIST are dropped and counted, and still
+integration macro at a time, H0 with I0 first. Sweep control first drains the
+data path, and the test itself takes 20,491 core cycles. When no sweep is
+running, ``bist_state`` therefore changes to 2 or 3 in the core 20,527 core
+cycles after the core copies the command, which comes two to three core
+cycles after the load edge of the write. That is 20,529 to 20,530 core cycles
+(171 us) from the load edge. A read shows the result once it has reached the
+ring (see Status word). Triggers during BIST are dropped and counted, and still
 toggle the pulse flag. A core reset aborts BIST and returns ``bist_state`` to
 0. A ``bist_start`` while BIST runs is ignored.
 

@@ -484,8 +484,9 @@ each root that test mode joins, from sign-off's parasitics.
 
 Memory BIST runs in func mode on ``core_clk``. ``mbist`` drives the macros'
 BIST ports and runs a March C- test (10N) on one history and one integration
-macro at a time, H0 with I0 first, which takes 10 x 512 x 4 = 20,480 cycles,
-about 20,600 (172 us) with the idle cycles. Each macro is idle for one cycle
+macro at a time, H0 with I0 first, in 10 x 512 x 4 = 20,480 accesses. The
+length with the idle cycles and the drain before the test is given in the
+Baguio-PC interface, section Memory BIST. Each macro is idle for one cycle
 before and after its ``A_BIST_EN`` changes, as its datasheet requires. A core
 reset clears the memory enables together with ``A_BIST_EN``, so an abort also
 leaves the macro idle. ``A_DLY`` is tied to 1 on all macros.
