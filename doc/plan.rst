@@ -416,10 +416,11 @@ status update.
 Reset alone     Clears                                      Keeps
 ==============  ==========================================  ===============================
 ``core_rst_n``  core and ADC side: FIFO, sweep, bearing,    frame, holding register,
-                pulse flag (to A), counters, BIST, display  ``refused``, the ring's status
-                port (``dsp_clk`` and outputs low),         copy until the core resends it
+                pulse flag (to A), counters, BIST, display  ``refused``
+                port (``dsp_clk`` and outputs low),
                 configuration (to defaults), status word
-                (to 0), both ends of both ring crossings
+                (to 0), the ring's status copy, both ends
+                of both ring crossings
 ``ring_rst_n``  frame, ring control, the ring's status      holding register and the whole
                 copy, both ends of both ring crossings      core, with any sweep or BIST
 ==============  ==========================================  ===============================
