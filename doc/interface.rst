@@ -439,7 +439,7 @@ Status word
      - The core has taken a configuration since its last reset
    * - ``refused``
      - 1
-     - A write was refused during a core reset. Cleared by the next accepted write.
+     - A write was refused during a core reset. Cleared by the next accepted write and by a ring reset.
    * - ``bist_state``
      - 3:2
      - 0 not run, 1 running, 2 passed, 3 failed
