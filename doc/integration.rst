@@ -62,8 +62,10 @@ Ring transfer                    the third rising edge of ``ring_clk`` after
 Ring write                       at most three ``ring_clk`` periods after
                                  ``core_rst_n`` rises (writes before that are
                                  refused)
-Trigger                          eight ``adc_clk`` periods (200 ns) after
-                                 ``core_rst_n`` rises
+Trigger                          a rise eight ``adc_clk`` periods (200 ns) or
+                                 more after ``core_rst_n`` rises (a rise less
+                                 than seven periods after it is ignored, and
+                                 one in between may be either)
 ===============================  ==============================================
 
 While the core is in reset, ``dsp_clk``, ``dsp_data`` and ``dsp_valid`` are

@@ -120,9 +120,10 @@ When ``trig`` rises within the setup window of an edge, sample 0 can be one
 pair later. The testbench changes ``trig`` in the middle of an ``adc_clk``
 period to avoid this.
 
-A trigger is accepted only once ``core_rst_n`` has been high for eight
-``adc_clk`` periods. A trigger that rises earlier, or that is already high
-when the reset ends, is ignored.
+A trigger that rises less than seven ``adc_clk`` periods after ``core_rst_n``
+rises, or that is already high when the reset ends, is ignored. One that
+rises eight or more periods after it is accepted, and one in between may be
+either.
 
 Sweeps and bearings
 -------------------

@@ -440,9 +440,11 @@ during a core reset, the ring's ends of the crossings still clear at once.
 They leave reset two ``ring_clk`` edges after the clock restarts, and the ring
 refuses writes until then.
 
-A trigger is accepted only after ``core_rst_n`` has been high for eight
-``adc_clk`` periods, which covers the ADC domain's ``reset_sync`` and the
-refill of the trigger synchronizer. The edge detector starts from the
+The time after ``core_rst_n`` rises from which a trigger is accepted
+(Baguio-PC interface, section Trigger) covers the ADC domain's
+``reset_sync`` and the refill of the trigger synchronizer. The release is
+asynchronous to ``adc_clk``, so a trigger near the end of that time can be
+accepted or ignored. The edge detector starts from the
 synchronized level, so a trigger held high through the release starts nothing.
 
 Modes
