@@ -214,7 +214,8 @@ The words of a bearing are its bins 0 to N - 1, in order. Bins come every
 three core cycles and words can leave every two, so ``dsp_valid`` is high in
 two of every three ``dsp_clk`` periods while a bearing streams, and is never
 low for more than one period in a row. The last word of a bearing leaves
-within 1 us after the last sample of the sweep was launched at the ADC pins.
+within 1 us after the Q half of the last sample of the sweep was launched at
+the ADC pins.
 
 Between two bearings ``dsp_valid`` is low for at least eight ``dsp_clk``
 periods, and the next valid word is bin 0. A bearing that is cut short by an
