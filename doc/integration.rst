@@ -207,8 +207,9 @@ the copy.
 
 To read, load a frame with ``write`` at 0 and shift the next 240 bits out of
 ``ring_sdo`` while you shift the following frame in. ``ring_sdo`` shows bit 0
-right after the load. A change of the status word reaches the ring within
-1 us while ``ring_clk`` runs.
+right after the load. A change of the status word shows in a read within
+the time that the Baguio-PC interface gives in section Status word, which
+grows with the ``ring_clk`` period.
 
 Memory BIST
 -----------

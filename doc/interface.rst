@@ -469,10 +469,11 @@ Status word
 
 A core reset clears every field but ``refused``, which the ring keeps. The
 reset value of the whole word is 0, which reads "not loaded" and "BIST not
-run". The core sends its status word to the ring whenever it changes, and a
-change reaches the ring within 1 us while ``ring_clk`` runs. After either
-reset, once both sides are out of reset, the core sends its current status
-word once, so that the ring shows the present state after its own reset.
+run". The core sends its status word to the ring whenever it changes. While
+``ring_clk`` runs, a change shows in every read whose load edge comes at
+least seven ``ring_clk`` periods and 50 ns after it (750 ns at 10 MHz). After
+either reset, once both sides are out of reset, the core sends its current
+status word once, so that the ring shows the present state after its own reset.
 
 Memory BIST
 -----------

@@ -340,8 +340,13 @@ request toggle. The ring copies the held word when it sees the request and
 flips the acknowledge toggle. The core sends its latest word only after the
 acknowledge has returned, so the held word is stable through each transfer.
 A transfer takes at most three ``ring_clk`` periods, three core cycles and
-two crossing bounds, about 340 ns, so a change reaches the ring within about
-680 ns while ``ring_clk`` runs. After either reset the core sends its current
+two crossing bounds, about 340 ns at 10 MHz. A change can wait for one
+transfer in flight, and its own word then reaches the ring's copy three
+``ring_clk`` periods and one bound later, in time for the load at the next
+``ring_clk`` edge. A load therefore reads a change at most seven ``ring_clk``
+periods, three core cycles and three bounds (25 + 24 = 49 ns) after it, which
+the Baguio-PC interface, section Status word, states as seven periods and
+50 ns. After either reset the core sends its current
 status word once, even if nothing has changed. Both toggles and the ring's
 last-seen request restart at 0, so a request that the core flips while the
 ring's end is still in reset is seen as new when that end is released, and
