@@ -304,7 +304,7 @@ The bit positions below are for the frame; T stands for ``TAPS``.
    * - reserved
      - 3
      - 0
-     - Write 0
+     - Write 0, reads 0
    * - ``code_length``
      - 10:4
      - 64
@@ -344,7 +344,7 @@ The bit positions below are for the frame; T stands for ``TAPS``.
    * - reserved
      - 47:42
      - 0
-     - Write 0
+     - Write 0, reads 0
    * - ``code_a``
      - 48 + T - 1 : 48
      - see below
