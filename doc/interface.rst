@@ -519,9 +519,10 @@ display outputs are low and ring writes are refused. While the ring is in
 reset it ignores ``ring_clk``. The core keeps its configuration through a ring
 reset, and the ring keeps its holding register through a core reset.
 
-A ring write is refused while the core is in reset, and during the
-synchronizer delay after ``core_rst_n`` rises (at most three ``ring_clk``
-periods). A write that lands in the core while the ring is reset by
+A ring write is refused while the core is in reset, and at the first two
+rising edges of ``ring_clk`` after ``core_rst_n`` rises. It is accepted from
+the third, whether ``ring_clk`` runs through the reset or restarts after it.
+A write that lands in the core while the ring is reset by
 ``ring_rst_n`` is either taken whole or not at all, because the core copies
 from the holding register, which no reset touches.
 
