@@ -203,11 +203,12 @@ Display port
 ------------
 
 ``dsp_clk`` runs at half the core clock whenever the core is out of reset. It
-is low during a core reset. ``dsp_data`` and ``dsp_valid`` change only at the
-rising edge of ``dsp_clk``, and each word is held for one full ``dsp_clk``
-period. The display processor captures the word on the next rising edge of
-``dsp_clk``. At the pins, with the board's 10 pF, a word changes at least
-0.42 ns after the ``dsp_clk`` edge that launches it and settles at least
+is low during a core reset and first rises at the third rising edge of
+``core_clk`` after ``core_rst_n`` rises. ``dsp_data`` and ``dsp_valid`` change
+only at the rising edge of ``dsp_clk``, and each word is held for one full
+``dsp_clk`` period. The display processor captures the word on the next rising
+edge of ``dsp_clk``. At the pins, with the board's 10 pF, a word changes at
+least 0.42 ns after the ``dsp_clk`` edge that launches it and settles at least
 7.5 ns before the next rising edge, at every corner (run release-1.1).
 
 The words of a bearing are its bins 0 to N - 1, in order. Bins come every
