@@ -197,7 +197,9 @@ trigger after the restart: it starts pair 0 of a new bearing, and
 ``sweeps`` counts it a second time. A ``bist_start`` and a trigger that reach
 sweep control in the same core cycle are served in either order: either the
 trigger is dropped and BIST starts, or the sweep runs first and BIST starts at
-its end.
+its end. A write that carries both ``restart`` and ``bist_start`` starts BIST
+at once, and a trigger waiting in the prefill is then dropped like any trigger
+during BIST.
 
 Display port
 ------------
