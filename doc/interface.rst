@@ -264,7 +264,8 @@ holding register, which sends them to the core. If ``write`` is 1 while the
 core is in reset, nothing is copied and the ``refused`` status bit is set. On
 the same edge the frame is reloaded for reading: the command bits read 0, the
 configuration fields read the holding register after the load, and the status
-field reads the latest status word. A load with ``write`` 0 is a read.
+field reads the latest status word, with ``refused`` as this load leaves it. A
+load with ``write`` 0 is a read.
 
 Hold ``ring_load`` high for exactly one ``ring_clk`` cycle. A second edge with
 ``ring_load`` high is another load of the reloaded frame, whose ``write`` bit
