@@ -457,7 +457,7 @@ Status word
      - The ADC FIFO overflowed or ran empty during a sweep since the last core reset
    * - ``in_bearing``
      - 13
-     - A bearing is in progress
+     - A bearing is in progress, until its last sweep ends or it is abandoned
    * - ``pair``
      - 15:14
      - Pair index of the current or last sweep
