@@ -132,7 +132,7 @@ A sweep processes one pulse. It reads S = N + ``TAPS`` - 1 samples from sample
 0, where N is the bin count, and produces N range bins at one bin every three
 core cycles (40 MS/s). The sweep ends when its last sample has been read from
 the FIFO. Results still in the pipeline then complete normally, whatever
-happens next.
+happens next, except a core reset, which clears them.
 
 A bearing is P pairs of pulses, each an A pulse followed by a B pulse, where P
 is the pair count. The display output of a bearing is sent during the B pulse
