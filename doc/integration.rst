@@ -59,11 +59,13 @@ Event                            Accepted from
 ===============================  ==============================================
 Ring transfer                    the third rising edge of ``ring_clk`` after
                                  ``ring_rst_n`` rises
-Ring write                       at most three ``ring_clk`` periods after
-                                 ``core_rst_n`` rises (writes before that are
-                                 refused)
-Trigger                          eight ``adc_clk`` periods (200 ns) after
-                                 ``core_rst_n`` rises
+Ring write                       the third rising edge of ``ring_clk`` after
+                                 ``core_rst_n`` rises (writes at the first two
+                                 are refused)
+Trigger                          a rise eight ``adc_clk`` periods (200 ns) or
+                                 more after ``core_rst_n`` rises (a rise less
+                                 than seven periods after it is ignored, and
+                                 one in between may be either)
 ===============================  ==============================================
 
 While the core is in reset, ``dsp_clk``, ``dsp_data`` and ``dsp_valid`` are
@@ -121,8 +123,11 @@ A sweep processes one range bin every three core cycles, so ``core_clk`` must
 stay at three times the ADC sample rate. The ADC FIFO and its prefill absorb a
 mismatch of 1,000 ppm either way between ``adc_clk`` and a third of
 ``core_clk`` over the longest sweep (Baguio-PC specification, section Sizes
-and margins). A larger mismatch overflows or empties the FIFO and sets
-``fifo_error``.
+and margins). Each trigger must leave at least three samples between the last
+sample that the sweep before reads and the sample that it tags, so that the
+FIFO can shed the words that a fast ``adc_clk`` adds (Baguio-PC interface,
+section Trigger handling). A larger mismatch or a closer trigger can overflow
+or empty the FIFO and set ``fifo_error``.
 
 Pin timing
 ----------
@@ -202,8 +207,9 @@ the copy.
 
 To read, load a frame with ``write`` at 0 and shift the next 240 bits out of
 ``ring_sdo`` while you shift the following frame in. ``ring_sdo`` shows bit 0
-right after the load. A change of the status word reaches the ring within
-1 us while ``ring_clk`` runs.
+right after the load. A change of the status word shows in a read within
+the time that the Baguio-PC interface gives in section Status word, which
+grows with the ``ring_clk`` period.
 
 Memory BIST
 -----------
@@ -212,8 +218,8 @@ BIST runs a March C- test of all eight SRAMs in functional mode on
 ``core_clk``. To start it, write a frame with ``write`` and ``bist_start`` set.
 The write also loads the configuration fields, so send the configuration that
 you want to keep with it. BIST starts at once when no sweep is running, or at
-the end of the running sweep, and abandons the bearing either way. It takes
-20,491 core cycles (171 us at 120 MHz) from the command to the result.
+the end of the running sweep, and abandons the bearing either way. How long
+it takes is given in the Baguio-PC interface, section Memory BIST.
 
 While BIST runs, triggers are dropped and counted in ``dropped``. A core reset
 aborts it and returns ``bist_state`` to 0, and a second ``bist_start`` while it
@@ -231,9 +237,9 @@ Field            Status bit  Meaning
                              and I0 to I3 in bits 8 to 11 of the status word
 ===============  ==========  ====================================================
 
-Poll the status until ``bist_state`` is 2 or 3. Allow 171 us for the test, plus
-up to 1 us each for the command to reach the core and for the status to reach
-the ring.
+Poll the status until ``bist_state`` is 2 or 3. Allow the time from the load
+edge that the Baguio-PC interface gives in section Memory BIST, plus the time
+for the status to reach the ring that it gives in section Status word.
 
 Scan test
 ---------

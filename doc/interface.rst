@@ -120,9 +120,10 @@ When ``trig`` rises within the setup window of an edge, sample 0 can be one
 pair later. The testbench changes ``trig`` in the middle of an ``adc_clk``
 period to avoid this.
 
-A trigger is accepted only once ``core_rst_n`` has been high for eight
-``adc_clk`` periods. A trigger that rises earlier, or that is already high
-when the reset ends, is ignored.
+A trigger that rises less than seven ``adc_clk`` periods after ``core_rst_n``
+rises, or that is already high when the reset ends, is ignored. One that
+rises eight or more periods after it is accepted, and one in between may be
+either.
 
 Sweeps and bearings
 -------------------
@@ -131,7 +132,7 @@ A sweep processes one pulse. It reads S = N + ``TAPS`` - 1 samples from sample
 0, where N is the bin count, and produces N range bins at one bin every three
 core cycles (40 MS/s). The sweep ends when its last sample has been read from
 the FIFO. Results still in the pipeline then complete normally, whatever
-happens next.
+happens next, except a core reset, which clears them.
 
 A bearing is P pairs of pulses, each an A pulse followed by a B pulse, where P
 is the pair count. The display output of a bearing is sent during the B pulse
@@ -166,6 +167,10 @@ Trigger handling
    * - BIST running
      - Dropped. ``dropped`` counts it.
 
+Each trigger must leave at least three samples between the last sample of the
+sweep before and the sample that it tags (sample S + 3 or later), so that the
+FIFO can shed the words that a fast ``adc_clk`` adds.
+
 A trigger that aborts a sweep is seen when its tagged sample is read, so a
 trigger during the prefill of a sweep also aborts it. After an abort the next
 bearing starts at the next trigger whose flag is A. If the aborted sweep was
@@ -192,24 +197,28 @@ trigger after the restart: it starts pair 0 of a new bearing, and
 ``sweeps`` counts it a second time. A ``bist_start`` and a trigger that reach
 sweep control in the same core cycle are served in either order: either the
 trigger is dropped and BIST starts, or the sweep runs first and BIST starts at
-its end.
+its end. A write that carries both ``restart`` and ``bist_start`` starts BIST
+at once, and a trigger waiting in the prefill is then dropped like any trigger
+during BIST.
 
 Display port
 ------------
 
 ``dsp_clk`` runs at half the core clock whenever the core is out of reset. It
-is low during a core reset. ``dsp_data`` and ``dsp_valid`` change only at the
-rising edge of ``dsp_clk``, and each word is held for one full ``dsp_clk``
-period. The display processor captures the word on the next rising edge of
-``dsp_clk``. At the pins, with the board's 10 pF, a word changes at least
-0.42 ns after the ``dsp_clk`` edge that launches it and settles at least
+is low during a core reset and first rises at the third rising edge of
+``core_clk`` after ``core_rst_n`` rises. ``dsp_data`` and ``dsp_valid`` change
+only at the rising edge of ``dsp_clk``, and each word is held for one full
+``dsp_clk`` period. The display processor captures the word on the next rising
+edge of ``dsp_clk``. At the pins, with the board's 10 pF, a word changes at
+least 0.42 ns after the ``dsp_clk`` edge that launches it and settles at least
 7.5 ns before the next rising edge, at every corner (run release-1.1).
 
 The words of a bearing are its bins 0 to N - 1, in order. Bins come every
 three core cycles and words can leave every two, so ``dsp_valid`` is high in
 two of every three ``dsp_clk`` periods while a bearing streams, and is never
 low for more than one period in a row. The last word of a bearing leaves
-within 1 us after the last sample of the sweep was launched at the ADC pins.
+within 1 us after the Q half of the last sample of the sweep was launched at
+the ADC pins.
 
 Between two bearings ``dsp_valid`` is low for at least eight ``dsp_clk``
 periods, and the next valid word is bin 0. A bearing that is cut short by an
@@ -255,7 +264,8 @@ holding register, which sends them to the core. If ``write`` is 1 while the
 core is in reset, nothing is copied and the ``refused`` status bit is set. On
 the same edge the frame is reloaded for reading: the command bits read 0, the
 configuration fields read the holding register after the load, and the status
-field reads the latest status word. A load with ``write`` 0 is a read.
+field reads the latest status word, with ``refused`` as this load leaves it. A
+load with ``write`` 0 is a read.
 
 Hold ``ring_load`` high for exactly one ``ring_clk`` cycle. A second edge with
 ``ring_load`` high is another load of the reloaded frame, whose ``write`` bit
@@ -298,7 +308,7 @@ The bit positions below are for the frame; T stands for ``TAPS``.
    * - reserved
      - 3
      - 0
-     - Write 0
+     - Write 0, reads 0
    * - ``code_length``
      - 10:4
      - 64
@@ -338,7 +348,7 @@ The bit positions below are for the frame; T stands for ``TAPS``.
    * - reserved
      - 47:42
      - 0
-     - Write 0
+     - Write 0, reads 0
    * - ``code_a``
      - 48 + T - 1 : 48
      - see below
@@ -435,7 +445,7 @@ Status word
      - The core has taken a configuration since its last reset
    * - ``refused``
      - 1
-     - A write was refused during a core reset. Cleared by the next accepted write.
+     - A write was refused during a core reset. Cleared by the next accepted write and by a ring reset.
    * - ``bist_state``
      - 3:2
      - 0 not run, 1 running, 2 passed, 3 failed
@@ -447,7 +457,7 @@ Status word
      - The ADC FIFO overflowed or ran empty during a sweep since the last core reset
    * - ``in_bearing``
      - 13
-     - A bearing is in progress
+     - A bearing is in progress, until its last sweep ends or it is abandoned
    * - ``pair``
      - 15:14
      - Pair index of the current or last sweep
@@ -463,10 +473,11 @@ Status word
 
 A core reset clears every field but ``refused``, which the ring keeps. The
 reset value of the whole word is 0, which reads "not loaded" and "BIST not
-run". The core sends its status word to the ring whenever it changes, and a
-change reaches the ring within 1 us while ``ring_clk`` runs. After either
-reset, once both sides are out of reset, the core sends its current status
-word once, so that the ring shows the present state after its own reset.
+run". The core sends its status word to the ring whenever it changes. While
+``ring_clk`` runs, a change shows in every read whose load edge comes at
+least seven ``ring_clk`` periods and 50 ns after it (750 ns at 10 MHz). After
+either reset, once both sides are out of reset, the core sends its current
+status word once, so that the ring shows the present state after its own reset.
 
 Memory BIST
 -----------
@@ -474,8 +485,13 @@ Memory BIST
 A ``bist_start`` command starts a March C- test (10N) of all eight SRAMs. It
 acts at once when no sweep is running, or at the end of the running sweep.
 Either way the bearing is abandoned. BIST tests one history and one
-integration macro at a time, H0 with I0 first, and takes 20,491 core cycles
-(171 us) from the command to the result. Triggers during BIST are dropped and counted, and still
+integration macro at a time, H0 with I0 first. Sweep control first drains the
+data path, and the test itself takes 20,491 core cycles. When no sweep is
+running, ``bist_state`` therefore changes to 2 or 3 in the core 20,527 core
+cycles after the core copies the command, which comes two to three core
+cycles after the load edge of the write. That is 20,529 to 20,530 core cycles
+(171 us) from the load edge. A read shows the result once it has reached the
+ring (see Status word). Triggers during BIST are dropped and counted, and still
 toggle the pulse flag. A core reset aborts BIST and returns ``bist_state`` to
 0. A ``bist_start`` while BIST runs is ignored.
 
@@ -507,9 +523,10 @@ display outputs are low and ring writes are refused. While the ring is in
 reset it ignores ``ring_clk``. The core keeps its configuration through a ring
 reset, and the ring keeps its holding register through a core reset.
 
-A ring write is refused while the core is in reset, and during the
-synchronizer delay after ``core_rst_n`` rises (at most three ``ring_clk``
-periods). A write that lands in the core while the ring is reset by
+A ring write is refused while the core is in reset, and at the first two
+rising edges of ``ring_clk`` after ``core_rst_n`` rises. It is accepted from
+the third, whether ``ring_clk`` runs through the reset or restarts after it.
+A write that lands in the core while the ring is reset by
 ``ring_rst_n`` is either taken whole or not at all, because the core copies
 from the holding register, which no reset touches.
 

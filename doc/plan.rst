@@ -340,8 +340,13 @@ request toggle. The ring copies the held word when it sees the request and
 flips the acknowledge toggle. The core sends its latest word only after the
 acknowledge has returned, so the held word is stable through each transfer.
 A transfer takes at most three ``ring_clk`` periods, three core cycles and
-two crossing bounds, about 340 ns, so a change reaches the ring within about
-680 ns while ``ring_clk`` runs. After either reset the core sends its current
+two crossing bounds, about 340 ns at 10 MHz. A change can wait for one
+transfer in flight, and its own word then reaches the ring's copy three
+``ring_clk`` periods and one bound later, in time for the load at the next
+``ring_clk`` edge. A load therefore reads a change at most seven ``ring_clk``
+periods, three core cycles and three bounds (25 + 24 = 49 ns) after it, which
+the Baguio-PC interface, section Status word, states as seven periods and
+50 ns. After either reset the core sends its current
 status word once, even if nothing has changed. Both toggles and the ring's
 last-seen request restart at 0, so a request that the core flips while the
 ring's end is still in reset is seen as new when that end is released, and
@@ -416,10 +421,11 @@ status update.
 Reset alone     Clears                                      Keeps
 ==============  ==========================================  ===============================
 ``core_rst_n``  core and ADC side: FIFO, sweep, bearing,    frame, holding register,
-                pulse flag (to A), counters, BIST, display  ``refused``, the ring's status
-                port (``dsp_clk`` and outputs low),         copy until the core resends it
+                pulse flag (to A), counters, BIST, display  ``refused``
+                port (``dsp_clk`` and outputs low),
                 configuration (to defaults), status word
-                (to 0), both ends of both ring crossings
+                (to 0), the ring's status copy, both ends
+                of both ring crossings
 ``ring_rst_n``  frame, ring control, the ring's status      holding register and the whole
                 copy, both ends of both ring crossings      core, with any sweep or BIST
 ==============  ==========================================  ===============================
@@ -439,9 +445,11 @@ during a core reset, the ring's ends of the crossings still clear at once.
 They leave reset two ``ring_clk`` edges after the clock restarts, and the ring
 refuses writes until then.
 
-A trigger is accepted only after ``core_rst_n`` has been high for eight
-``adc_clk`` periods, which covers the ADC domain's ``reset_sync`` and the
-refill of the trigger synchronizer. The edge detector starts from the
+The time after ``core_rst_n`` rises from which a trigger is accepted
+(Baguio-PC interface, section Trigger) covers the ADC domain's
+``reset_sync`` and the refill of the trigger synchronizer. The release is
+asynchronous to ``adc_clk``, so a trigger near the end of that time can be
+accepted or ignored. The edge detector starts from the
 synchronized level, so a trigger held high through the release starts nothing.
 
 Modes
@@ -484,8 +492,9 @@ each root that test mode joins, from sign-off's parasitics.
 
 Memory BIST runs in func mode on ``core_clk``. ``mbist`` drives the macros'
 BIST ports and runs a March C- test (10N) on one history and one integration
-macro at a time, H0 with I0 first, which takes 10 x 512 x 4 = 20,480 cycles,
-about 20,600 (172 us) with the idle cycles. Each macro is idle for one cycle
+macro at a time, H0 with I0 first, in 10 x 512 x 4 = 20,480 accesses. The
+length with the idle cycles and the drain before the test is given in the
+Baguio-PC interface, section Memory BIST. Each macro is idle for one cycle
 before and after its ``A_BIST_EN`` changes, as its datasheet requires. A core
 reset clears the memory enables together with ``A_BIST_EN``, so an abort also
 leaves the macro idle. ``A_DLY`` is tied to 1 on all macros.
@@ -1414,6 +1423,10 @@ FIFO depth and prefill
    sees at least 4 words, so it never runs empty. The write side sees the
    read pointer up to three ``adc_clk`` cycles late, so it sees at most
    12 + 3 = 15 words before a write and never finds the 16-word FIFO full.
+   This sizing rests on the trigger spacing that the Baguio-PC interface,
+   section Trigger handling, requires. Sweep control drops the untagged
+   samples between two sweeps, which sheds the words that a fast ``adc_clk``
+   added during the sweep before, so every sweep starts at 8 or 9 words.
    The testbench runs adc_fast and adc_slow check this over a full bearing.
 
 Verification
