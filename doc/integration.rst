@@ -59,9 +59,9 @@ Event                            Accepted from
 ===============================  ==============================================
 Ring transfer                    the third rising edge of ``ring_clk`` after
                                  ``ring_rst_n`` rises
-Ring write                       the third rising edge of ``ring_clk`` after
-                                 ``core_rst_n`` rises (writes at the first two
-                                 are refused)
+Ring write                       the fourth rising edge of ``ring_clk`` after
+                                 ``core_rst_n`` rises (writes at the first
+                                 three are refused)
 Trigger                          a rise eight ``adc_clk`` periods (200 ns) or
                                  more after ``core_rst_n`` rises (a rise less
                                  than seven periods after it is ignored, and

@@ -272,13 +272,17 @@ Hold ``ring_load`` high for exactly one ``ring_clk`` cycle. A second edge with
 is 0, so it is a read.
 
 ``ring_rst_n`` clears the frame, the ring's control and the ring's copy of
-the status word. It does not clear the holding register or the core's copy of
-the configuration. The holding register has no reset, so the configuration
-fields read back undefined values until the first write after power-up.
+the status word. It does not clear the holding register, the configuration
+toggle or the core's copy of the configuration, so a write that the ring has
+accepted still reaches the core. The holding register has no reset, so the
+configuration fields read back undefined values until the first write after
+power-up.
 
-A transfer is accepted from the third rising edge of ``ring_clk`` after
-``ring_rst_n`` rises. Edges before that, and all edges while ``ring_rst_n`` is
-low, are ignored.
+The ring's copy of the status word clears as soon as ``ring_rst_n`` falls. The
+frame and the ring's control clear at the first rising edge of ``ring_clk``
+after it falls. That edge still shifts or loads the frame, and the ring
+ignores every later edge while ``ring_rst_n`` is low. A transfer is accepted
+from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Frame
 ~~~~~
@@ -513,22 +517,30 @@ Resets
      - The core and the ADC side: FIFO, sweep, bearing, pulse flag, counters, BIST, display port, the core's configuration (to the defaults) and both ends of the crossings between the ring and the core
    * - ``ring_rst_n``
      - 400 ns
-     - The ring: frame, control, status copy, and both ends of the crossings between the ring and the core
+     - The ring: frame, control, status copy, and both ends of the status crossing between the ring and the core
 
 Both resets are asserted asynchronously and released through a synchronizer
-in each clock domain that they reach. The minimum low time covers four
-``ring_clk`` periods, so that the synchronizers of the slowest domain see the
-reset. While the core is in reset the ADC port drops every sample, the
-display outputs are low and ring writes are refused. While the ring is in
-reset it ignores ``ring_clk``. The core keeps its configuration through a ring
-reset, and the ring keeps its holding register through a core reset.
+in each clock domain that they reach. In the ring, the frame, its control and
+the refusal of writes follow either reset from the first rising edge of
+``ring_clk`` after the pin falls, so that no reset cuts a write at its load
+edge. The minimum low time covers four ``ring_clk`` periods, so that the
+synchronizers of the slowest domain see the reset. While the core is in reset
+the ADC port drops every sample, the display outputs are low and ring writes
+are refused. While the ring is in reset it ignores ``ring_clk`` after the
+first edge. The core keeps its configuration through a ring reset, and the
+ring keeps its holding register through a core reset.
 
-A ring write is refused while the core is in reset, and at the first two
+A ring write is refused while the core is in reset, and at the first three
 rising edges of ``ring_clk`` after ``core_rst_n`` rises. It is accepted from
-the third, whether ``ring_clk`` runs through the reset or restarts after it.
-A write that lands in the core while the ring is reset by
-``ring_rst_n`` is either taken whole or not at all, because the core copies
-from the holding register, which no reset touches.
+the fourth, one edge after the configuration toggle leaves reset, whether
+``ring_clk`` runs through the reset or restarts after it.
+A write at the first rising edge of ``ring_clk`` after ``core_rst_n`` falls,
+or after ``ring_clk`` restarts when it was stopped through the whole core
+reset, is not refused. It enters the holding register but never reaches the
+core, like a write just before the reset, and ``loaded`` reads 0 until the
+next write. A write that the ring has accepted reaches the core whole however
+``ring_rst_n`` moves, because a ring reset touches neither the holding
+register nor the configuration toggle.
 
 Scan test
 ---------

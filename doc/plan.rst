@@ -314,7 +314,8 @@ Configuration to core  holding register without reset, qualified by a toggle per
                        accepted write through a two-stage synchronizer
 Status to ring         two-phase request and acknowledge toggles through two-stage
                        synchronizers, qualifying a held status word
-Resets                 asynchronous assertion, release through ``reset_sync``
+Resets                 assertion at once or at the first clock edge, release through
+                       ``reset_sync``
 =====================  ==============================================================
 
 A write into a full FIFO is dropped and sets a sticky overflow flag on the
@@ -331,9 +332,17 @@ pending configuration, acts on the command bits and sets ``loaded``. The copy
 is taken at most three core cycles plus the 8 ns bound after the ring edge,
 33 ns in all, and the next write cannot come within one ``ring_clk`` period
 (100 ns). The holding register has no reset and changes only at an accepted
-write, so no reset can make the core copy a mix of old, new and cleared bits.
-A write while the core is in reset, or before the ring has seen its release,
-is refused and changes neither the holding register nor the toggle.
+write. The ring decides a write at a ``ring_clk`` edge from registers that
+change only at such edges, because its frame and its accept logic take either
+reset at the first ``ring_clk`` edge after the pin falls. The holding register
+and the toggle therefore take a write whole or not at all. Only the core reset
+clears the toggle, its synchronizer and the core's last copy of it, together
+with every register that the copy loads, so no reset can make the core copy a
+mix of old, new and cleared bits. A write while the core is in reset, or
+before the ring has seen its release, is refused and changes neither the
+holding register nor the toggle. The exception is a write at the first
+``ring_clk`` edge after ``core_rst_n`` falls, which the holding register takes
+while the reset already holds the toggle, so the core never copies it.
 
 The core sends a status word by loading its held register and flipping the
 request toggle. The ring copies the held word when it sees the request and
@@ -410,12 +419,19 @@ between bearings.
 Resets
 ------
 
-Both reset pins are active low. Each is asserted asynchronously in all
-domains that it reaches and released through a two-stage ``reset_sync`` in
-each of them. The ends of the ring-to-core crossings are reset from both pins, the
-other domain's end through that domain's synchronizer. A reset therefore
-clears both ends of a crossing together and never looks like a write or a
-status update.
+Both reset pins are active low. Each is released through a two-stage
+``reset_sync`` in every domain that it reaches. Most registers clear as soon
+as the pin falls. The ring's frame, its control and its accept logic clear at
+the first ``ring_clk`` edge after the pin falls, so that a reset never meets
+an accepted write inside the ring. The frame takes ``ring_rst_n`` through a
+synchronizer whose second stage has no clear. The accept logic takes
+``core_rst_n`` through a register behind the ring's core reset synchronizer,
+so that it accepts a write only one edge after the configuration toggle has
+left reset. The ends of the status crossing are reset from both pins, the
+other domain's end through that domain's synchronizer. The configuration
+crossing is reset by ``core_rst_n`` alone, at both ends, together with the
+core's configuration. A reset therefore clears both ends of a crossing
+together and never looks like a write or a status update.
 
 ==============  ==========================================  ===============================
 Reset alone     Clears                                      Keeps
@@ -426,24 +442,29 @@ Reset alone     Clears                                      Keeps
                 configuration (to defaults), status word
                 (to 0), the ring's status copy, both ends
                 of both ring crossings
-``ring_rst_n``  frame, ring control, the ring's status      holding register and the whole
-                copy, both ends of both ring crossings      core, with any sweep or BIST
+``ring_rst_n``  frame, ring control, the ring's status      holding register, both ends
+                copy, both ends of the status crossing      of the configuration
+                                                            crossing and the whole core,
+                                                            with any sweep or BIST
 ==============  ==========================================  ===============================
 
 With both asserted, each side behaves as in the table, and they may be
 released in either order. What the pins show is given in the Baguio-PC
 interface, section Resets.
 
-Each reset must be held low for at least 400 ns. Assertion is asynchronous,
-so all registers clear as soon as the reset reaches them. The length is set by
-the synchronizers. While the reset is held, each synchronizer in the domains
+Each reset must be held low for at least 400 ns. The length is set by the
+synchronizers. While the reset is held, each synchronizer in the domains
 that it reaches must be clocked at least twice, so that it carries the reset
 value of its source whatever cycle of a transfer the reset caught. In the ring
 domain that takes two ``ring_clk`` periods, plus the period in which the reset
 fell and one period of margin, 4 x 100 ns = 400 ns. If ``ring_clk`` is stopped
 during a core reset, the ring's ends of the crossings still clear at once.
-They leave reset two ``ring_clk`` edges after the clock restarts, and the ring
-refuses writes until then.
+They leave reset two ``ring_clk`` edges after the clock restarts. The ring
+refuses a write at the second and third edges and accepts one from the
+fourth, and a write at the first enters the holding register without reaching
+the core. If ``ring_clk`` is stopped during
+a ring reset, the frame and the ring's control clear at the first edge after
+the clock restarts.
 
 The time after ``core_rst_n`` rises from which a trigger is accepted
 (Baguio-PC interface, section Trigger) covers the ADC domain's
