@@ -204,20 +204,20 @@ verify:
 early: $(BUILD_DIR)/6_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/6_place.odb --out build/signoff/early
 
-# Whole sign-off of the chip, release 1.3 and then release 1.4
-# The changed chip of release 1.4 is built while release 1.3 is signed off.
-# Every step runs even where an earlier one failed. The target fails unless
-# sign-off ends in SIGNOFF PASS and the BIST power run, the own checks, the
-# scan flush and the four-state simulation of the final netlist all pass.
-# It also writes the hand-off views.
+# Whole sign-off of the chip, release 1.3, then release 1.4 and release 1.5
+# The changed chips of release 1.4 and 1.5 are built while release 1.3 is
+# signed off. Every step runs even where an earlier one failed. The target
+# fails unless sign-off ends in SIGNOFF PASS at every level and the BIST power
+# run, the own checks, the scan flush and the four-state simulation of each
+# final netlist all pass. It also writes the hand-off views.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 .PHONY: signoff
 signoff: gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	echo "signoff: building the changed chip of release 1.4 beside the sign-off of release 1.3, log in $(SIGNOFF_LOGS)/eco_chip.log"; \
-	$(MAKE) --no-print-directory eco-chip > $(SIGNOFF_LOGS)/eco_chip.log 2>&1 & eco_build=$$!; \
+	echo "signoff: building the changed chips of release 1.4 and 1.5 beside the sign-off of release 1.3, log in $(SIGNOFF_LOGS)/eco_chip.log"; \
+	{ $(MAKE) --no-print-directory eco-chip && $(MAKE) --no-print-directory eco2-chip; } > $(SIGNOFF_LOGS)/eco_chip.log 2>&1 & eco_build=$$!; \
 	echo "signoff: whole run into $(SIGNOFF_RUN)"; \
 	$(SIGNOFF) --out $(SIGNOFF_RUN) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/full.log 2>&1; \
 	tail -n 40 $(SIGNOFF_LOGS)/full.log; \
@@ -232,15 +232,16 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	echo "signoff: release 1.4, the metal-only change on this database"; \
+	echo "signoff: release 1.4 and release 1.5, the metal-only changes on this database"; \
 	if wait $$eco_build; then \
 	  grep -E "^(eco|eco_fill|db_fingerprint): " $(SIGNOFF_LOGS)/eco_chip.log; \
 	  $(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
+	  $(MAKE) --no-print-directory signoff-eco2 || failed="$$failed signoff-eco2"; \
 	else \
 	  tail -n 30 $(SIGNOFF_LOGS)/eco_chip.log; failed="$$failed eco-chip"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS at both levels, and every own check passed"
+	echo "signoff: SIGNOFF PASS at every level, and every own check passed"
 
 # Release bars on the signed-off chip
 # Sign-off writes its record and applies the release bars only in runs of
@@ -253,14 +254,18 @@ signoff-release:
 	status=$$?; tail -n 40 $(SIGNOFF_LOGS)/release.log; \
 	signoff run signoff/baguio_eco.toml --release --out build/signoff/eco_release -j $(NUM_THREADS) \
 	  > $(SIGNOFF_LOGS)/eco_release.log 2>&1 || status=1; \
-	tail -n 40 $(SIGNOFF_LOGS)/eco_release.log; exit $$status
+	tail -n 40 $(SIGNOFF_LOGS)/eco_release.log; \
+	signoff run signoff/baguio_eco2.toml --release --out build/signoff/eco2_release -j $(NUM_THREADS) \
+	  > $(SIGNOFF_LOGS)/eco2_release.log 2>&1 || status=1; \
+	tail -n 40 $(SIGNOFF_LOGS)/eco2_release.log; exit $$status
 
 # Continuous integration
 ci: verify place check-place check-place-bad check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad \
   gate-audit gate-audit-bad gating-bench gating-bench-bad \
-  eco-sources eco-sources-bad eco-cases-check eco-cases-check-bad eco-bench eco-bench-bad eco-verify
+  eco-sources eco-sources-bad eco-cases-check eco-cases-check-bad eco-bench eco-bench-bad eco-verify \
+  eco2-sources eco2-bench eco2-bench-bad eco2-verify
 	$(MAKE) --no-print-directory clock-pairs clock-pairs-bad OWN_ODB=$(BUILD_DIR)/6_place.odb
-	@echo "ci: 24 passed, 0 failed"
+	@echo "ci: 28 passed, 0 failed"
 
 # Sources of the ECO level: lock, design and both testbenches on the patched RTL
 .PHONY: eco-verify

@@ -1,0 +1,39 @@
+# Sign-off of release 1.5, the reset crossings mended in the metal of release 1.4
+include = ["signoff/baguio.limits.toml", "signoff/baguio_eco2_chip.toml"]
+name = "baguio_eco2"
+
+# Power over the last B pulse of the workload run, as for release 1.3
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Metal-only change on the rebuilt release 1.4 database
+# Only Metal1 to Metal3 with Via1 and Via2 may change. The three spare flops
+# that the change clocks are new sinks of ring_clk leaves.
+[frozen]
+start = "build/baguio_eco/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_1_1_ff_0", "spare_2_0_ff_0", "spare_2_0_ff_1"]
+reason = "the status crossing's ring reset synchronizer (spare_2_0_ff_0, spare_2_0_ff_1) and the accept logic's core reset register (spare_1_1_ff_0), spare flops that the change clocks from ring_clk leaf nets, so that the clock tree comparison lists them as new sinks"
+
+# Verification of the patched RTL (begin)
+# Clock gate testbench, counted for coverage and mutants
+[[extra_bench]]
+top = "gating_tb"
+files = ["tests/gating_tb.sv"]
+plusargs = ["+test=gates_restart", "+test=gates_bist_drain", "+test=gates_config"]
+
+# ADC format testbench, counted for coverage and mutants
+[[extra_bench]]
+top = "adc_format_tb"
+files = ["eco/tests/adc_format_tb.sv"]
+plusargs = ["+test=offset_binary", "+test=mid_bearing", "+test=readback", "+test=resets_core", "+test=resets_ring"]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "mbist"
+text = ["bist_state <= (bist_fail == '0) ? PASSED : FAILED;"]
+reason = "FAILED needs a macro that returns a wrong word, and no input at the chip pins can make the fault-free macro models do that"
+# Verification of the patched RTL (end)
