@@ -47,9 +47,12 @@ $(ECO2_DIR)/eco_connect.odb: $(ECO2_DIR)/start.ok $(ECO2_STAMPS)/eco_connect.sha
 	  rm -f $@; exit 1; \
 	fi
 
-# Route the new branches in a scratch copy
-$(ECO2_DIR)/routes.json: $(ECO2_DIR)/eco_connect.odb $(ECO2_STAMPS)/eco_branches.sha
-	ECO_CONNECTED=$< ECO_PLAN=$(ECO2_DIR)/reports/eco_plan.json ECO_ROUTES=$@ NUM_THREADS=$(NUM_THREADS) \
+# Route the new branches in a scratch copy without the dangling nets
+$(ECO2_DIR)/routes.json: $(ECO2_DIR)/eco_connect.odb $(ECO2_STAMPS)/eco_branches.sha eco2/eco_dangling.py
+	ECO_CONNECTED=$< ECO_ROUTER_INPUT=$(ECO2_DIR)/router_input.odb \
+	  $(ECO_PYTHON) eco2/eco_dangling.py > $(ECO2_DIR)/logs/eco_dangling.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/eco_dangling.log; exit 1; }
+	grep "^eco:" $(ECO2_DIR)/logs/eco_dangling.log
+	ECO_CONNECTED=$(ECO2_DIR)/router_input.odb ECO_PLAN=$(ECO2_DIR)/reports/eco_plan.json ECO_ROUTES=$@ NUM_THREADS=$(NUM_THREADS) \
 	  $(ECO_PYTHON) eco/eco_branches.py > $(ECO2_DIR)/logs/eco_branches.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/eco_branches.log; exit 1; }
 	grep -E "^eco:|Number of violations|DRT-0198" $(ECO2_DIR)/logs/eco_branches.log
 
