@@ -57,10 +57,16 @@ $(ECO2_DIR)/routes.json: $(ECO2_DIR)/eco_connect.odb $(ECO2_STAMPS)/eco_branches
 	grep -E "^eco:|Number of violations|DRT-0198" $(ECO2_DIR)/logs/eco_branches.log
 
 # Add the branches to the changed nets
-$(ECO2_DIR)/9_eco.odb: $(ECO2_DIR)/routes.json $(ECO2_STAMPS)/eco_splice.sha
+$(ECO2_DIR)/9_splice.odb: $(ECO2_DIR)/routes.json $(ECO2_STAMPS)/eco_splice.sha
 	ECO_CONNECTED=$(ECO2_DIR)/eco_connect.odb ECO_ROUTES=$< ECO_OUT=$@ ECO_REPORT=$(ECO2_DIR)/reports/eco_nets.tsv \
 	  $(ECO_PYTHON) eco/eco_splice.py > $(ECO2_DIR)/logs/eco_splice.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/eco_splice.log; exit 1; }
 	grep "^eco:" $(ECO2_DIR)/logs/eco_splice.log
+
+# Fill the notches that new wires leave beside old via pads
+$(ECO2_DIR)/9_eco.odb: $(ECO2_DIR)/9_splice.odb eco2/eco_notch.py
+	ECO_SPLICED=$< ECO_ROUTES=$(ECO2_DIR)/routes.json ECO_OUT=$@ \
+	  $(ECO_PYTHON) eco2/eco_notch.py > $(ECO2_DIR)/logs/eco_notch.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/eco_notch.log; exit 1; }
+	grep "^eco:" $(ECO2_DIR)/logs/eco_notch.log
 
 # Final database, DEF, netlist and parasitics, as for release 1.3
 $(ECO2_DIR)/final.odb: $(ECO2_DIR)/9_eco.odb $(FLOW_DIR)/final.tcl

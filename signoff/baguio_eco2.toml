@@ -10,13 +10,14 @@ to_ns = "power_to_ns"
 
 # Metal-only change on the rebuilt release 1.4 database
 # Only Metal1 to Metal3 with Via1 and Via2 may change. The three spare flops
-# that the change clocks are new sinks of ring_clk leaves.
+# that the change clocks are new sinks of ring_clk leaves, and cluster 2_0's
+# spare clock gate is left without a sink.
 [frozen]
 start = "build/baguio_eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_1_1_ff_0", "spare_2_0_ff_0", "spare_2_0_ff_1"]
-reason = "the status crossing's ring reset synchronizer (spare_2_0_ff_0, spare_2_0_ff_1) and the accept logic's core reset register (spare_1_1_ff_0), spare flops that the change clocks from ring_clk leaf nets, so that the clock tree comparison lists them as new sinks"
+except = ["spare_1_1_ff_0", "spare_2_0_ff_0", "spare_2_0_ff_1", "spare_2_0_gate"]
+reason = "the status crossing's ring reset synchronizer (spare_2_0_ff_0, spare_2_0_ff_1) and the accept logic's core reset register (spare_1_1_ff_0), spare flops that the change clocks from ring_clk leaf nets, so that the clock tree comparison lists them as new sinks; spare_2_0_gate, the closed spare clock gate of their cluster, keeps its place and input but loses both its flops as sinks"
 
 # Verification of the patched RTL (begin)
 # Clock gate testbench, counted for coverage and mutants
