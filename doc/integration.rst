@@ -382,8 +382,8 @@ included.
 Change flow of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``adc_format`` in this way, and it is the chip that is
-handed off. Its cells, nets and targets are given in the Baguio-PC
+Release 1.4 adds ``adc_format`` in this way, and release 1.5 is built on
+it. Its cells, nets and targets are given in the Baguio-PC
 specification, section Metal-only change (release 1.4). The change is a
 script on release 1.3's final database. ``make eco-chip`` rebuilds that
 database from the frozen sources where needed, runs the steps below and
@@ -434,6 +434,33 @@ and ``make signoff-eco`` the change alone. Its views are written into
 on the changed chip's final netlist, and sign-off's gatesim item
 ``final/test=bist`` of ``baguio_eco`` shows BIST on that netlist. The three flops that hold ``adc_format`` are not in the
 scan chains, so the chains keep the lengths listed under Scan test.
+
+Change flow of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends the reset crossings in the same way, on release 1.4's
+final database, and it is the chip that is handed off. Its cells, nets and
+targets are given in the Baguio-PC specification, section Reset crossing
+change (release 1.5). ``make eco2-chip`` rebuilds release 1.4 where needed
+and writes into ``build/baguio_eco2``. The steps are those of release 1.4,
+with three differences:
+
+#. The start is compared with ``eco2/release-1.4.fingerprint``, and the
+   wiring script is ``eco2/eco_connect.py`` with its table
+   ``eco2/cells.tsv``. Where no segment can be cut to free a pin, because its
+   via stack lands on a trunk that passes over it, the script removes the
+   wire elements that reach only that pin.
+#. The router's copy leaves out the pins of nets without a wire and with a
+   single pin (``eco2/eco_dangling.py``), such as the old driver of frame
+   bit 41 that release 1.4 left.
+#. After the splice, ``eco2/eco_notch.py`` widens each new segment on Metal1
+   to Metal3 to the pad of an old via that it meets, over the layer's spacing
+   beyond the pad, so that a new wire turning next to an old via pad leaves
+   no notch.
+
+The level ``baguio_eco2`` lists the three new flops and ``spare_2_0_gate``,
+whose cluster lost both its flops, under ``except``. ``make signoff-eco2``
+signs off the change alone and writes its views into ``build/views_eco2``.
 
 Hand-off views
 --------------

@@ -1208,8 +1208,9 @@ a name that it cannot find, so the changed netlist could otherwise be timed on
 release 1.3's parasitics without a failure.
 
 ``make signoff`` rebuilds and signs off ``baguio`` (release 1.3) and then
-``baguio_eco`` (release 1.4), which is the chip that is handed off.
-``make signoff-release`` applies the release bars at both levels.
+``baguio_eco`` (release 1.4), on which release 1.5 is built (section Reset
+crossing change). ``make signoff-release`` applies the release bars at every
+level.
 
 Verification
 ~~~~~~~~~~~~
@@ -1275,6 +1276,232 @@ Hold slack, every mode and corner    not negative       +0.053 ns    +0.053 ns
 Cells added by the change            none                            0
 Nets whose wiring changed                                            56
 ===================================  =================  ===========  ==========================
+
+Reset crossing change (release 1.5)
+-----------------------------------
+
+Release 1.5 mends the reset crossings between the ring and the core, so that
+no reset can make the core copy a configuration that no write asked for, or
+a mix of two writes (section Resets). The change is made in the metal and
+via layers alone, on release 1.4's final database as make rebuilds it, with
+the spare cells of section Spare cells. Every cell, filler and diode stays
+where it is, and no cell is added, moved or resized.
+
+Logic
+~~~~~
+
+The RTL change is a patch (``eco2/rtl.patch``) that make applies after
+release 1.4's patches. ``sync_cell`` and ``reset_sync`` gain a parameter
+that leaves the second stage without a clear, so that the output asserts at
+the first clock edge after the pin falls and releases as before.
+``u_ring_rst_sync`` takes it, and a new ``u_ring_rst_status_sync`` with the
+usual clear feeds ``ring_xrst_n`` instead. The toggle pair in ``ring_cdc``
+and ``config_toggle`` in ``ctrl_ring`` are cleared by the core reset alone
+(``core_rst_sync_n`` and ``core_rst_ring_n``). ``core_in_reset`` comes from
+a register that follows ``core_rst_ring_n`` by one ``ring_clk`` edge, behind
+a bypass multiplexer for scan test like those of ``reset_sync``. The model
+is unchanged: its cases allow both outcomes of a ring reset that meets a
+configuration copy, and the chip now always gives the one in which the copy
+lands.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The change uses seven spare cells in two clusters, listed with every signal
+pin and its net in ``eco2/cells.tsv``. The inverters' inputs are tied low,
+so their outputs give the constant high that the new clears and first stage
+need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Cell
+     - Master
+     - Place (um)
+     - Use
+   * - ``spare_2_0_ff_0``
+     - ``sg13g2_dfrbp_1``
+     - 859.20, 457.38
+     - first stage of the status crossing's ring reset synchronizer
+   * - ``spare_2_0_ff_1``
+     - ``sg13g2_dfrbp_1``
+     - 859.20, 461.16
+     - second stage
+   * - ``spare_2_0_mux2``
+     - ``sg13g2_mux2_1``
+     - 885.12, 457.38
+     - scan bypass, drives ``reset_crossing_ring_rst_status_n``
+   * - ``spare_2_0_inv_0``
+     - ``sg13g2_inv_1``
+     - 880.80, 461.16
+     - high for the first stage's D
+   * - ``spare_1_1_ff_0``
+     - ``sg13g2_dfrbp_1``
+     - 648.96, 665.28
+     - ``core_rst_ring_n`` one ring edge later, for the accept logic
+   * - ``spare_1_1_mux2``
+     - ``sg13g2_mux2_1``
+     - 674.88, 665.28
+     - scan bypass, drives ``reset_crossing_core_rst_accept_n``
+   * - ``spare_1_1_inv_0``
+     - ``sg13g2_inv_1``
+     - 670.56, 669.06
+     - holds the register's ``RESET_B`` high
+
+Pins that move to other nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pin
+     - From
+     - To
+   * - ``u_config_sync`` (both stages) and ``toggle_last``, ``RESET_B``
+     - ``u_core.core_xrst_n``
+     - ``net14020``, a copy of ``core_rst_sync_n``
+   * - ``u_core.u_ring.config_toggle/RESET_B``
+     - ``u_core.ring_xrst_n``
+     - ``u_core.core_rst_ring_n``
+   * - ``u_ring_rst_sync.u_sync.later_stages/RESET_B``
+     - ``ring_rst_n_pad``
+     - ``net1637``, the tie-high cell of its first stage
+   * - ``_49025_/B``, the ``ring_xrst_n`` gate
+     - ``u_core.ring_rst_sync_n``
+     - ``reset_crossing_ring_rst_status_n``
+   * - ``_49642_/B_N``, the accept gate
+     - ``u_core.core_rst_ring_n``
+     - ``reset_crossing_core_rst_accept_n``
+
+Where no Metal1 to Metal3 segment of the old net can be cut to free a pin
+(``config_toggle``'s clear lands on a Metal3 trunk that passes over it), the
+wire elements that reach only that pin are removed. Every net that gains a
+pin keeps its wire and gets one branch, and each stays within the fanout
+limit of 8.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three flops take ``ring_clk`` leaves with room
+(``clknet_leaf_63_u_core.ring_clk_int`` and
+``clknet_leaf_72_u_core.ring_clk_int``) and leave their clusters' gated
+clock nets. Cluster ``spare_2_0`` loses both its flops, so its closed gate
+keeps no sink. The status synchronizer's stages are cleared by
+``ring_rst_n_pad`` directly, like the other reset synchronizers' first
+stages, and the register behind the accept logic has no clear. The new flops
+are not in the scan chains, and in scan test both multiplexers pass the
+reset pins straight through.
+
+Build
+~~~~~
+
+The change is built from the rebuilt release 1.4 database
+(``build/baguio_eco/final.odb``) into ``build/baguio_eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``make eco2-sources``
+     - Copies ``rtl/`` and ``model/`` to ``build/eco2/src`` and applies
+       release 1.4's patches and ``eco2/rtl.patch``.
+   * - ``make eco2-bench``
+     - Runs the four cases of ``reset_tb`` on skewed copies of the patched
+       crossing. ``eco2-bench-bad`` must see every case fail on release
+       1.4's RTL for its own fault, and ``eco2-skew-bad`` must see the skew
+       script refuse a source whose pattern is missing.
+   * - ``make eco2-verify``
+     - Runs sign-off's lock, design and bench checks of ``baguio_eco2``.
+   * - ``make eco2-chip``
+     - Compares the start with ``eco2/release-1.4.fingerprint``, runs
+       ``eco2/eco_connect.py``, ``eco2/eco_dangling.py`` (the router's copy
+       without release 1.4's dangling net), ``eco/eco_branches.py``,
+       ``eco/eco_splice.py``, ``eco2/eco_notch.py`` and the final stage,
+       writes the GDS with release 1.4's fill, and synthesizes the patched
+       RTL.
+   * - ``make signoff-eco2``
+     - Signs off ``baguio_eco2`` with its BIST and idle power runs, its own
+       checks (the spare audit with the cells of both changes), the scan
+       flush, the four-state simulation, the ADC format testbench on its
+       netlist and the views (``build/views_eco2``).
+
+``eco_notch.py`` widens a new Metal1 to Metal3 segment to the pad of an old
+via that it meets, over the layer's spacing beyond the pad. A new wire that
+turns right after such a pad otherwise leaves a notch under the layer's
+spacing, which the router accepts in the scratch copy, where the old via is
+a fixed shape (run record reset-crossing-01).
+
+Sign-off
+~~~~~~~~
+
+The level ``baguio_eco2`` includes the same locked limits. Its design
+description (``eco2/design.json``) lists the patched copy, and its
+equivalence reference is the synthesis of that copy. Its ``[frozen]`` table
+starts from ``build/baguio_eco/final.odb`` and keeps and holds what
+``baguio_eco`` does. The three new flops and ``spare_2_0_gate`` are listed
+under ``except``, because the clock tree comparison lists them. ``make
+signoff`` signs off ``baguio``, ``baguio_eco`` and ``baguio_eco2`` in turn,
+and ``baguio_eco2`` is the chip that is handed off.
+
+Verification
+~~~~~~~~~~~~
+
+Zero-delay simulation clears every flop of a reset at the same instant, so
+the reset testbench (``eco2/tests/reset_tb.sv``) runs the whole chip on
+copies of ``ring_cdc`` and ``ctrl_ring`` that ``eco2/tests/skew_crossing.py``
+writes with assumed arrival differences. The clear reaches ``toggle_last``
+40 ps after the toggle's synchronizer, ``copy`` reaches the command strobes,
+``config_loaded`` and half of ``config_pending`` 20 ps late, and ``accept``
+reaches half of the holding register and ``config_toggle`` 100 ps late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it shows
+   * - ring_reset_repeat
+     - After a write with ``restart``, a ring reset at each 5 ps step of a
+       core period gives no command strobe and leaves the core's copy as it
+       was.
+   * - ring_reset_copy
+     - A ring reset at each 5 ps step of the core period in which a copy is
+       due lets the core copy the whole new configuration.
+   * - ring_reset_load
+     - A ring reset at each 50 ps step of the ring period before a load edge
+       leaves the holding register whole, old or new, and the core copies
+       only a whole new write.
+   * - core_reset_load
+     - A core reset at each 50 ps step of the ring period before a load edge
+       leaves the holding register whole, ``refused`` at 1 only with the old
+       value, and the core on its defaults with no command strobe.
+
+The locked testbench, the clock gate testbench and ``adc_format_tb`` run on
+the patched RTL unchanged, and the locked testbench runs on the changed
+netlist (``gatesim``), BIST on all eight macros included.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every check of sign-off must pass at all three levels, and every figure that
+release 1.4 meets must still be met.
+
+===================================  =================  ===========  ===========
+Figure                               Target             Release 1.4  Release 1.5
+===================================  =================  ===========  ===========
+Power, last B pulse                  82.76 to 83.16 mW  RESULT       RESULT
+Power, BIST interval                 41.90 to 42.30 mW  RESULT       RESULT
+Power, idle                          18.48 to 18.88 mW  RESULT       RESULT
+Skew, functional ``core_clk`` sinks  at most 0.45 ns    RESULT       RESULT
+Setup slack, func, slow corner       not negative       RESULT       RESULT
+Hold slack, every mode and corner    not negative       RESULT       RESULT
+Cells added by the change            none                            RESULT
+reset_tb on the patched RTL          4 of 4 pass                     4 of 4
+reset_tb on release 1.4's RTL        4 of 4 fail                     4 of 4
+===================================  =================  ===========  ===========
 
 Timing budgets
 --------------
