@@ -8,8 +8,9 @@ cause, fix and figures, grid-01 the current density at 125 C and the
 supply pad straps of release 1.1, power-02 where the power of release 1.1
 goes, clocks-02 the clock tree for the 26 gates of release 1.2, clocks-03
 the spare gates and the balancing on global routes of release 1.3, and
-adc-format-01 and adc-format-02 the metal-only change of release 1.4, and
-release-1.4 its release run. Slacks are at
+adc-format-01 and adc-format-02 the metal-only change of release 1.4,
+release-1.4 its release run, reset-crossing-01 the reset crossing change of
+release 1.5, and release-1.5 its release run. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
 Area is placed standard-cell area without fill, and cells are the logic
 cells of synthesis. A dash means that the run did not reach or measure the
@@ -198,3 +199,13 @@ figure. From route-02 on the figures are sign-off's.
      - 0
      - 863,152
      - 42,355
+   * - reset-crossing-01
+     - 1d0071c
+     - release 1.5 on the development build of release 1.4, sign-off of ``baguio_eco2``: first chip failed frozen, routing and drc (one notch), second chip 30 passed, record not yet written
+     - +0.180
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 864,638
+     - 42,273

@@ -120,6 +120,9 @@ Sign-off of the first changed chip (``signoff run signoff/baguio_eco2.toml``,
    FAIL  routing      5 of 6 items passed, 378 s
            fail rules/Metal_Spacing/Metal2: 1 in .../routing/violations.txt: net15206 at 552.963 677.227 um
 
+The first chip's ``drc`` (2,351 s) failed one marker at the same place,
+``M2.b: Min. Metal2 space or notch: 0.21 um`` at (553.12, 677.23).
+
 The change takes both flops of cluster ``spare_2_0``, so its closed spare
 clock gate has no sink left, and ``[frozen].except`` now names it. The
 routing marker sits where the new ``test_mode`` branch leaves an old Via2
@@ -130,3 +133,31 @@ new Metal1 to Metal3 segment to the pad of an old via that it meets, over
 the layer's spacing beyond the pad, and checks each patch against every
 other net. ``routing`` passed on the patched database (3 patches; a partial
 run of the routing check alone).
+
+Second chip
+-----------
+
+The chip was built again with both fixes (commit 1d0071c, the same wiring,
+routes and 20 neighbours taken over, plus the 3 patches), and the whole
+level ran on it (6 threads):
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  frozen       16 of 16 items passed, 187 s
+   PASS  routing      6 of 6 items passed, 368 s
+   PASS  lvs          23 of 23 items passed, 1049 s
+   PASS  gatesim      22 of 22 items passed, 1362 s
+   PASS  mutants      2 of 2 items passed, 1751 s
+   PASS  drc          3 of 3 items passed, 2576 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for baguio_eco2: run once with --record, and commit it
+   SIGNOFF FAIL baguio_eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but the record passed; the record is written by the release
+run. B-pulse power was 82.960 mW, setup slack +0.180 ns and hold slack
++0.053 ns, as in release 1.4. The spare audit passed on this chip with the
+cells of both changes (48 clusters), including cluster ``spare_2_0`` with its
+gate left without a sink. The whole level was then run from a fresh clone in
+run release-1.5.
