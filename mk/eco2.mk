@@ -119,7 +119,7 @@ signoff-eco2: eco2-chip $(ECO2_DIR)/reports/used_both.tsv
 	$(MAKE) --no-print-directory own-checks OWN_ODB=$(ECO2_DIR)/final.odb OWN_GDS=$(ECO2_DIR)/final.gds OWN_DIR=$(ECO2_OWN_DIR) \
 	  SIGNOFF_RUN=$(ECO2_SIGNOFF_RUN) BIST_RUN=$(ECO2_BIST_RUN) SPARE_USED=$(ECO2_DIR)/reports/used_both.tsv \
 	  SPARE_PLAN=$(BUILD_DIR)/reports/spare_cells.tsv SPARE_CHAINS=$(BUILD_DIR)/reports/scan_chains.txt || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory scan-sim BUILD_DIR=$(ECO2_DIR) SCAN_ODB=$(ECO2_DIR)/final.odb SCAN_CHAINS=$(BUILD_DIR)/reports/scan_chains.txt || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(ECO2_DIR)/final.odb SCAN_CHAINS=$(BUILD_DIR)/reports/scan_chains.txt || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck BUILD_DIR=$(ECO2_DIR) XCHECK_NETLIST=$(ECO2_DIR)/final.v SCAN_ODB=$(ECO2_DIR)/final.odb || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory eco-bench-netlist ECO_SRC_NETLIST=$(ECO2_DIR)/final.v ECO_SRC_NETLIST_DIR=build/eco2/bench_netlist \
 	  || failed="$$failed eco-bench-netlist"; \
