@@ -37,3 +37,22 @@ baguio_eco,setup_slack_ns,0.179624
 baguio_eco,synth_cells,42355
 baguio_eco,timed_endpoints,34073
 baguio_eco,wire_length_um,2.26776e+06
+baguio_eco2,bench_bist_end_ns,196550
+baguio_eco2,bench_bist_start_ns,25778.4
+baguio_eco2,bench_power_from_ns,376124
+baguio_eco2,bench_power_to_ns,429302
+baguio_eco2,bench_throughput_msps,40
+baguio_eco2,cell_area_um2,864638
+baguio_eco2,core_area_um2,2.83077e+06
+baguio_eco2,die_area_um2,5.72884e+06
+baguio_eco2,excepted_endpoints,10316
+baguio_eco2,exceptions,20
+baguio_eco2,hold_slack_ns,0.052657
+baguio_eco2,max_delays_ns,8
+baguio_eco2,multicycles,3
+baguio_eco2,period_ns,8.333
+baguio_eco2,power_mw,82.9596
+baguio_eco2,setup_slack_ns,0.179624
+baguio_eco2,synth_cells,42273
+baguio_eco2,timed_endpoints,34081
+baguio_eco2,wire_length_um,2.2691e+06
