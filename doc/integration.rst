@@ -439,7 +439,9 @@ Change flow of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 mends the reset crossings in the same way, on release 1.4's
-final database, and it is the chip that is handed off. Its cells, nets and
+final database. It passes sign-off, but one own check fails on it (see
+Limitations and open items), so release 1.4 stays the chip that is handed
+off. Its cells, nets and
 targets are given in the Baguio-PC specification, section Reset crossing
 change (release 1.5). ``make eco2-chip`` rebuilds release 1.4 where needed
 and writes into ``build/baguio_eco2``. The steps are those of release 1.4,
@@ -491,8 +493,14 @@ sign-off.
 Limitations and open items
 --------------------------
 
-The whole sign-off of run release-1.4 passed at both levels, release 1.3
-rebuilt and the changed chip. These limitations remain.
+Run release-1.5 passed sign-off at every level, release 1.3 and release 1.4
+rebuilt and release 1.5's changed chip, with the release bars. Release 1.4
+is the signed-off chip: on release 1.5's netlist the four-state simulation
+finds ``ring_sdo`` unknown from the resets' assertion until the first
+``ring_clk`` edge, because the frame now clears at that edge. Hold
+``ring_rst_n`` low across at least one ``ring_clk`` edge before you read
+``ring_sdo``, as the minimum low time of the reset already requires. These
+limitations remain.
 
 - Capture is timed only at the shift rate of 25 MHz, by the shift mode, which
   covers stuck-at capture. At-speed capture is not planned, and no test
@@ -500,7 +508,8 @@ rebuilt and the changed chip. These limitations remain.
   the build machine.
 - A register that a metal-only change adds from a spare flop is not in the
   scan chains. In release 1.4 these are the holding, pending and active bits
-  of ``adc_format``.
+  of ``adc_format``, and in release 1.5 the status crossing's ring reset
+  synchronizer and the accept logic's core reset register.
 - The BIST failure path (``bist_state`` 3) is not reached in simulation,
   because no input at the pins can make the fault-free macro models return a
   wrong word.

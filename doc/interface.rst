@@ -281,7 +281,9 @@ power-up.
 The ring's copy of the status word clears as soon as ``ring_rst_n`` falls. The
 frame and the ring's control clear at the first rising edge of ``ring_clk``
 after it falls. That edge still shifts or loads the frame, and the ring
-ignores every later edge while ``ring_rst_n`` is low. A transfer is accepted
+ignores every later edge while ``ring_rst_n`` is low. Until that edge
+``ring_sdo`` keeps the level of frame bit 0, which is undefined after
+power-up. A transfer is accepted
 from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Frame

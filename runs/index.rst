@@ -209,3 +209,13 @@ figure. From route-02 on the figures are sign-off's.
      - 0
      - 864,638
      - 42,273
+   * - release-1.5
+     - 29a1bef
+     - every level from a fresh clone: ``baguio`` 29 and ``baguio_eco`` 30 checks passed with every own check; ``baguio_eco2`` 30 checks passed, four-state simulation failed (``ring_sdo``); the ``ring_sdo`` gate of 640ec79 failed shift-mode output setup
+     - +0.180
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 864,638
+     - 42,273
