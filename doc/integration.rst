@@ -499,8 +499,12 @@ is the signed-off chip: on release 1.5's netlist the four-state simulation
 finds ``ring_sdo`` unknown from the resets' assertion until the first
 ``ring_clk`` edge, because the frame now clears at that edge. Hold
 ``ring_rst_n`` low across at least one ``ring_clk`` edge before you read
-``ring_sdo``, as the minimum low time of the reset already requires. These
-limitations remain.
+``ring_sdo``, as the minimum low time of the reset already requires. The
+documents describe release 1.5. On release 1.4 a ring write is accepted from
+the third ``ring_clk`` edge after ``core_rst_n`` rises, a ring reset clears
+the frame at once, and a ring reset alone also clears the configuration
+crossing, with the faults that release 1.5 mends (a repeated command or a
+torn copy when the reset meets a copy). These limitations remain.
 
 - Capture is timed only at the shift rate of 25 MHz, by the shift mode, which
   covers stuck-at capture. At-speed capture is not planned, and no test
