@@ -11,7 +11,70 @@ and 71 pads on a 2.3935 mm square die.
 
 ## Status
 
-The chip is **signed off** as release 1.4, which adds `adc_format` (frame
+Release 1.5 mends the reset crossings
+between the register ring and the core as a metal-only change on release
+1.4's final database: a ring reset alone could repeat the last command
+(`restart` or `bist_start`) or tear the core's copy of the configuration,
+and either reset just before a ring load edge could leave the holding
+register with part of a write. The configuration toggle pair is now cleared
+by the core reset alone, and the ring's frame, control and accept logic take
+either reset at the first `ring_clk` edge after the pin falls (specification,
+sections Resets and Reset crossing change; interface, section Resets). Seven
+spare cells are rewired and seven pins move between nets, with new wires on
+Metal1 to Metal3 and Via1 and Via2 only. The change is a script on the
+rebuilt release 1.4 database (`eco2/`, `mk/eco2.mk`), judged by its own
+sign-off level, `baguio_eco2` (`signoff/baguio_eco2.toml`, the same locked
+limits, with a `[frozen]` table that holds Via3 and every layer above).
+Release 1.4's patches and scripts build the database that the change starts
+from, so they stay in the build and in CI.
+
+Release 1.5 passes `signoff` at every level, with the release bars, but it
+is **not signed off** by the project's rule, because one own check fails on
+its netlist: the four-state simulation finds `ring_sdo` unknown for 8
+samples between the resets' assertion and the first `ring_clk` edge. The
+frame now clears only at that edge, so until then the pad shows the frame's
+power-up state, where release 1.4 showed 0 (see Open). Release 1.4 stays
+the signed-off chip. The interface, specification and integration notes
+describe release 1.5; the integration notes, section Limitations and open
+items, say how release 1.4 differs at its reset pins.
+
+Run release-1.5 (`runs/release-1.5.rst`) built every level from a fresh
+clone of commit 29a1bef with an empty build folder, at 8 threads: `make
+signoff SIGNOFF_FLAGS=--record` rebuilt release 1.3 (`SIGNOFF PASS baguio:
+29 passed`), matched both start fingerprints (release 1.3 and release 1.4,
+18 of 18 items each), and signed off release 1.4 (`SIGNOFF PASS baguio_eco:
+30 passed`), with every own check, the scan flush, the four-state simulation,
+the ADC format testbench on the netlist and the views passing at both
+levels. `make signoff-eco2 SIGNOFF_FLAGS=--record` ran from the same clone
+beside it: `SIGNOFF PASS baguio_eco2: 30 passed; not applicable: rebuilt,
+levels, faults, record`, the BIST and idle power runs, all 9 own checks, the
+ADC format testbench on the changed netlist (5 of 5) and the views passed;
+the four-state simulation failed as above, and the scan flush, which a make
+error had kept from running, passed when run again on the same netlist. The
+release bars (`signoff run ... --release` at each level, from the checkout
+that holds the record, commit 5bc5d2a) end in `SIGNOFF PASS baguio: 30
+passed`, `SIGNOFF PASS baguio_eco: 31 passed` and `SIGNOFF PASS baguio_eco2: 31
+passed`, the lock and the record included. A gate
+that holds `ring_sdo` low from the reset's assertion (commit 640ec79) was
+built and run through sign-off, which it failed on shift-mode output
+timing (-8.623 ns, `ring_rst_n` to `ring_sdo` through the scan bypass) and
+was taken out again (b576878).
+
+| Release 1.5 target (run release-1.5, commit 29a1bef) | Limit | Measured | Check |
+|---|---|---|---|
+| Chip power, last B pulse / BIST / idle | release 1.4 (82.96 / 42.10 / 18.68 mW) within 0.2 mW | 82.96 / 42.10 / 18.68 mW | signoff power |
+| Setup / hold slack, each mode and corner | 0 ns | func slow +0.180 ns, hold +0.053 ns (fast), as in release 1.4; shift slow +3.943 ns (release 1.4 +3.973, the new ring leaf loads) | signoff slack |
+| Core clock skew over functional sinks, slow / typ / fast; insertion | 0.45 ns; 3.5 ns | 0.362 / 0.296 / 0.258 ns; 2.649 ns, as in release 1.4 | clock-latency |
+| Own checks on the changed chip | pass | all 9 pass (spare audit with the cells of both changes); current density 62.3% of the 125 C limit, IR 0.544 / 0.587% at 1.25 times | own-checks |
+| Scan flush (chains unchanged) / four-state simulation of the changed netlist | pass | 4 chains shift their length / **fails**: `ring_sdo` unknown for 8 samples after the resets' assertion | scan-sim, xcheck |
+| Masks that change | Metal1 to Metal3, Via1, Via2 | 0 changes on Via3 to TopMetal2; cells added, removed, resized, moved 0; 32 nets rerouted | signoff frozen |
+| Equivalence with the patched RTL's synthesis, RTL, crossings | pass | pass, the new synchronizers under the reset scheme | signoff equiv, rtl, crossings |
+| DRC with density, LVS, routing, antennas, parasitics | clean, complete | clean | signoff drc, lvs, routing, antenna, parasitics |
+| Reset testbench on the patched RTL / on release 1.4's RTL | all pass / all fail | 4 of 4 pass / 4 of 4 fail, each for its own fault | eco2-bench, eco2-bench-bad |
+| Locked testbench on the patched RTL and the changed netlist; ADC format testbench on the changed netlist | all pass | 11 of 11, BIST on all 8 macros included; 5 of 5 | signoff bench, gatesim, eco-bench-netlist |
+| Mutants / coverage on the patched RTL | release 1.4's 90% / 95%, 99.77% / 99.69% | 90.0% / 95.0%, 99.767% / 99.694% | signoff mutants, coverage |
+
+Release 1.4 adds `adc_format` (frame
 bit 41: 0 two's complement, the reset value; 1 offset binary, for which the
 core inverts bit 13 of each I and Q sample ahead of DC removal) as a
 metal-only change on release 1.3's final database: 12 spare cells rewired,
@@ -63,7 +126,9 @@ five clusters whose cells the change uses marked in red.
 | Idle core power; average chip power at a 250 us / 1 ms interval | - | 9.11 mW; 32.35 / 22.10 mW (release 1.3: 9.09; 32.33 / 22.08) | power report |
 
 The power report (`doc/power.rst`) and the pinout (`doc/pinout.rst`) are
-those of run release-1.4's changed chip; its pads are release 1.3's. The
+those of run release-1.4's changed chip; its pads are release 1.3's. They
+were not regenerated for release 1.5, whose pads are the same and whose
+window powers are release 1.4's within 5 uW. The
 rest of this section describes release 1.3, the database that the change
 starts from; run release-1.4 rebuilt it with the same figures.
 
@@ -192,37 +257,59 @@ straps, lockup latches, a scripted routed ECO and per-corner timing that
 matches sign-off; the whole sign-off; the power report, pinout, integration
 notes with the metal-only change procedure, and hand-off views; release
 1.4's metal-only change, with its patches, testbench, start fingerprint,
-change scripts, sign-off level and views.
+change scripts, sign-off level and views; release 1.5's reset crossing
+change, with its patch, testbench and its failing case on release 1.4,
+start fingerprint, change scripts, sign-off level and views.
 
 Open: these are written down and not closed.
 
-- The complete plain `make signoff` of release 1.4 ran from a clone of
-  0df4613, at the same time as the record run; its `baguio_eco` level
-  compared the development build's record rows (adc-format-01), which the
-  record run then renewed (B-pulse power 82.9568 to 82.9574 mW). A second
-  plain run from a clean clone of e3b664b, whose code is the landed code (the
-  later commits change only documents and run records), started at 10:48
-  and had by 12:59 passed release 1.3 (`SIGNOFF PASS baguio: 30 passed`, the
-  record compared 21 of 21, own checks, scan flush, four-state simulation and
-  views) and ended the sign-off of the changed chip with `SIGNOFF PASS baguio_eco: 31 passed; not applicable: rebuilt, levels, faults`. Its
-  power runs, own checks, ADC format testbench and views of the changed chip
-  had not ended when the session's time ran out, so that run is not
-  complete.
-- Where the router in the scratch copy reads a seam fault of the old wires
-  that it cannot mend, it moves neighbours; the script stops it after 16
-  rounds and keeps any neighbour that it moved above Metal3 as it was
-  (`net14851`). 12 neighbours were taken over on Metal1 to Metal3, so 56
-  nets were rerouted in all, more than the 34 that the change itself needs.
-- `[frozen]` names only the three new flops under `except`: the tool fails
-  on a name that matches no change, and no kept item lists the nine other
-  used cells.
-- CI runs `baguio_eco`'s lock, design and bench and the ADC format
-  testbench, but not the level's coverage and mutants (about 6 minutes),
-  which only `make signoff` runs.
+- The four-state simulation fails on release 1.5's netlist (8 unknown
+  samples of `ring_sdo` from 20 ns, 10 ns after the resets' assertion, until
+  the first `ring_clk` edge), so release 1.5 is not signed off; the row stands
+  in `signoff/pending`. Gating the pad with the status crossing's ring reset
+  failed shift-mode output timing through the scan bypass; the next attempt
+  should take the synchronizer's output before its bypass.
+- A status read whose load edge falls within a few hundred picoseconds of
+  the assertion of `core_rst_n` can show a mix of the status before the
+  reset and zeros. The frame takes its status field from the ring's status
+  copy, which the core reset clears at once, so that the status crossing's
+  ring end still clears with `ring_clk` stopped. Release 1.5 does not mend
+  this, and no test covers it.
+- The core's held status word has no reset and can be loaded torn when a
+  reset's assertion meets a send. Every reset holds the request toggle and
+  sets the resend flag, so the word is loaded again, whole, at the edge that
+  sends it; this rests on that argument and is not tested. The ADC FIFO
+  words and the SRAM contents, which no reset clears either, were not
+  examined against the rule of release 1.5.
+- A write at the first `ring_clk` edge after `core_rst_n` falls, or at the
+  first edge after `ring_clk` restarts when it was stopped through a whole
+  core reset, enters the holding register but never reaches the core, and
+  `refused` stays 0 (`loaded` reads 0). Refusing it would need an
+  asynchronous path at that edge, which is what release 1.5 removes. With
+  `ring_clk` stopped, a ring reset clears the frame only at the first edge
+  after the clock restarts; `ring_sdo` is held low by a gate meanwhile. Both
+  are stated in the interface.
+- The reset testbench models the arrival differences with assumed delays
+  (40, 20 and 100 ps), not with delays extracted from the layout. The clears
+  that now follow a `ring_clk` edge, and the second stage of the ring's reset
+  synchronizer and the accept register, which sample a reset that falls at
+  any time, are not timing paths that sign-off checks; they have a ring
+  period of at least 100 ns to settle, which was not measured.
+- The branch router of the scratch copy moves neighbours where it meets seam
+  faults of the fixed old wires. In release 1.4, 12 neighbours were taken
+  over on Metal1 to Metal3 (56 nets rerouted against the 34 that the change
+  needs, `net14851` kept as it was above Metal3); in release 1.5, 20 neighbours
+  were taken over, and `frozen` counts 32 nets rerouted.
+- `[frozen]` names only the new flops, and in release 1.5 the emptied spare
+  clock gate, under `except`: the tool fails on a name that matches no
+  change, and no kept item lists the other used cells.
+- CI runs each change level's lock, design and bench and the testbenches of
+  both changes, but not the levels' coverage and mutants (about 6 minutes
+  each), which only `make signoff` runs.
 
-- Chip power in the last B pulse is 82.94 mW in release 1.3 and 82.96 mW in
-  release 1.4, 0.16 and 0.18 mW over release 1.2's 82.28 mW plus 0.5 mW; a
-  change in the metal cannot move it. The spare cells and their closed feed draw 0.03 mW;
+- Chip power in the last B pulse is 82.94 mW in release 1.3, 82.96 mW in
+  release 1.4 and 82.96 mW in release 1.5, over release 1.2's
+  82.28 mW plus 0.5 mW; a change in the metal cannot move it. The spare cells and their closed feed draw 0.03 mW;
   the rest is the gated clock trees of the data path, which drew 0.59 mW more
   than in release 1.2 in the development build's breakdown (36 more tree
   buffers below the gates, mostly in the correlator and history trees),
@@ -258,7 +345,7 @@ Open: these are written down and not closed.
 The project needs, on the PATH: Yosys (with `read_slang`), OpenROAD (with its
 Python), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, rsync, and
 the machine's sign-off command `signoff`, which judges the design from
-`signoff/baguio.toml` and `signoff/baguio_eco.toml` and the locked limits in
+`signoff/baguio.toml`, `signoff/baguio_eco.toml` and `signoff/baguio_eco2.toml` and the locked limits in
 `signoff/baguio.limits.toml`. The IHP SG13G2 kit is read from
 `$PDK_ROOT/ihp-sg13g2` and the platform files from
 `$FLOW_HOME/platforms/ihp-sg13g2`. Only `SIGNOFF PASS` from `signoff` counts as
@@ -268,14 +355,17 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement and pinout check and its failing case, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, the gate audit, the clock gate testbench and the clock pair check on the placed chip, each with its failing case; for release 1.4 the patched sources and their failing case, the model's cases regenerated byte for byte, the ADC format testbench on the patched RTL and its failing case on the frozen RTL, and `baguio_eco`'s lock, design and bench |
+| `make ci` | The test command: sources sign-off (lock, design, bench, coverage, mutants), the flow through placement, the placement and pinout check and its failing case, `signoff --early`, the floorplan check and its failing case, the scan flush and the four-state simulation, the gate audit, the clock gate testbench and the clock pair check on the placed chip, each with its failing case; for release 1.4 the patched sources and their failing case, the model's cases regenerated byte for byte, the ADC format testbench on the patched RTL and its failing case on the frozen RTL, and `baguio_eco`'s lock, design and bench; for release 1.5 the patched sources, the reset testbench on skewed copies of the patched crossing and its failing case on release 1.4's RTL (with the skew script's own failing case), and `baguio_eco2`'s lock, design and bench |
 | `make` | The flow to the routed GDS with seal ring and fill |
 | `make synth`, `floorplan`, `scan`, `pdn`, `global_place`, `stitch`, `place`, `cts`, `global_route`, `route`, `eco`, `final`, `gds` | One stage and the stages before it |
-| `make signoff` | From a clean checkout: release 1.3 to GDS, its whole `signoff run`, the BIST and idle power runs, the own checks, the scan flush and four-state simulation of the final netlist, and the views; meanwhile the release 1.4 chip is built (`make eco-chip`), and then `make signoff-eco` runs. It fails unless both levels pass and every step passes. `SIGNOFF_FLAGS=--record` writes the figures of both levels to `runs/signoff.csv`. The tool takes `--record` and `--release` only in separate runs |
-| `make signoff-release` | The release bars of both levels, sign-off runs of their own on the build that `make signoff` left, from the checkout that holds the committed `runs/signoff.csv` |
+| `make signoff` | From a clean checkout: release 1.3 to GDS, its whole `signoff run`, the BIST and idle power runs, the own checks, the scan flush and four-state simulation of the final netlist, and the views; meanwhile the release 1.4 and 1.5 chips are built (`make eco-chip`, `make eco2-chip`), and then `make signoff-eco` and `make signoff-eco2` run. It fails unless every level passes and every step passes. `SIGNOFF_FLAGS=--record` writes the figures of every level to `runs/signoff.csv`. The tool takes `--record` and `--release` only in separate runs |
+| `make signoff-release` | The release bars of every level, sign-off runs of their own on the build that `make signoff` left, from the checkout that holds the committed `runs/signoff.csv` |
 | `make eco-chip` | Release 1.4 on the rebuilt release 1.3 database in `build/baguio_eco/`: the start compared with `eco/release-1.3.fingerprint` (`eco-start-check`), the spare cells wired (`eco/eco_connect.py`, which must find the cells of `eco/cells.tsv`), the branches routed in a scratch copy (`eco/eco_branches.py`) and added (`eco/eco_splice.py`), the final stage, the GDS with release 1.3's fill (`eco/eco_fill.py`), and the synthesis of the patched RTL |
 | `make signoff-eco` | `signoff run signoff/baguio_eco.toml`, its BIST and idle power runs, the own checks on the changed chip (the spare audit with `eco/cells.tsv`), the scan flush and four-state simulation of its netlist, the ADC format testbench on its netlist (`eco-bench-netlist`), and its views in `build/views_eco/` |
 | `make eco-sources`, `eco-bench`, `eco-bench-netlist`, `eco-verify`, `eco-slack` | The patched RTL and model in `build/eco/src/`; the ADC format testbench on the patched RTL and on the changed netlist (each with a failing case on release 1.3); `baguio_eco`'s lock, design and bench; the worst slack of both levels at each mode and corner |
+| `make eco2-chip` | Release 1.5 on the rebuilt release 1.4 database in `build/baguio_eco2/`: the start compared with `eco2/release-1.4.fingerprint`, the spare cells wired and the reset pins moved (`eco2/eco_connect.py`, which must find the cells of `eco2/cells.tsv`), the branches routed on a copy without dangling nets (`eco2/eco_dangling.py`, `eco/eco_branches.py`) and added (`eco/eco_splice.py`), the notches beside old via pads filled (`eco2/eco_notch.py`), the final stage, the GDS with release 1.4's fill, and the synthesis of the patched RTL |
+| `make signoff-eco2` | `signoff run signoff/baguio_eco2.toml`, its BIST and idle power runs, the own checks on the changed chip (the spare audit with the cells of both changes), the scan flush and four-state simulation of its netlist, the ADC format testbench on its netlist, and its views in `build/views_eco2/` |
+| `make eco2-sources`, `eco2-bench`, `eco2-bench-bad`, `eco2-verify`, `eco2-slack` | The patched RTL in `build/eco2/src/`; the reset testbench on skewed copies of the patched crossing, and its failing case on release 1.4's RTL; `baguio_eco2`'s lock, design and bench; the worst slack of release 1.4 and 1.5 at each mode and corner |
 | `make views` | Hand-off views in `build/views/`: GDS with seal ring and fill, LEF abstract, Liberty and SPEF for each corner, final netlist with and without supply pins, SDC of both modes |
 | `make own-checks` | Insertion delay and skew, the frozen outline and utilization, TopMetal2 spacing, current density and IR drop per rail at 1.25 times, the paths between clocks (`clock-pairs`), the spare clusters (`spare-audit`), the clock gate enables' slack (`gate-slack`) and the shift-mode capture paths (`capture-paths`), on the final database and the sign-off runs |
 | `make spare-audit` | Every spare cluster's cells, places, ties, open outputs and clock feed from the trunk tap, no spare in a scan chain, the spare area and the largest distance from a row point to a cluster |
@@ -307,7 +397,8 @@ the same count, and a different count rebuilds from the floorplan.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, the floorplan and placement checks, and the per-corner timing |
 | `mk/` | Make fragments of the fill, views, pinout, power report, per-corner timing, clock gate checks and spare audit |
-| `signoff/` | Sign-off configuration (`baguio.toml` with the B-pulse window, `baguio_bist.toml` and `baguio_idle.toml` for the other windows, `baguio_chip.toml` shared), the same for the level `baguio_eco` of release 1.4, locked limits and open items |
+| `signoff/` | Sign-off configuration (`baguio.toml` with the B-pulse window, `baguio_bist.toml` and `baguio_idle.toml` for the other windows, `baguio_chip.toml` shared), the same for the levels `baguio_eco` of release 1.4 and `baguio_eco2` of release 1.5, locked limits and open items |
 | `eco/` | Release 1.4: the RTL and model patches, the level's design description, the change scripts, the used spare cells, the fingerprint of release 1.3's final database, and the ADC format testbench with its generated cases |
+| `eco2/` | Release 1.5: the reset crossing patch, the level's design description, the change scripts, the used spare cells, the fingerprint of release 1.4's final database, and the reset testbench with its skew script |
 | `scripts/` | Scan flush, four-state simulation, own checks, reports, content stamps, layout pictures |
 | `runs/` | Table of runs, a record of each run that decided something, and `signoff.csv` |
