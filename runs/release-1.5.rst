@@ -131,6 +131,10 @@ build (the code differs from 29a1bef only in the scan flush call of
 ``baguio`` and ``baguio_eco`` ran side by side from 00:40 to about 01:15,
 ``baguio_eco2`` from 01:17 to 01:41.
 
+CI (``.ci/run`` on a clean clone of 5bc5d2a, empty HOME, 4 threads) ended in
+``ci: 28 passed, 0 failed`` in 26 minutes, beside the release bars; the
+later commits change documents, run records and ``signoff/pending`` only.
+
 Figures
 -------
 
