@@ -335,6 +335,22 @@ connect(status_bypass.findITerm("S"), tap("test_mode", test_mode, where(status_b
 connect(status_bypass.findITerm("X"), status_reset, "ring reset of the status crossing")
 move_pin(ring_and[0], status_reset, "ring_xrst_n from the status reset synchronizer")
 
+# Hold ring_sdo low from the moment ring_rst_n falls
+# The frame clears only at the next ring_clk edge, so the pad takes frame bit
+# 0 through a gate with the status synchronizer's second stage, which clears
+# at once. The gate takes that stage before the scan bypass: in scan test no
+# path runs from the reset pin through logic to ring_sdo.
+sdo_pin = iterm("u_pad_ring_sdo", "c2p")
+sdo_frame = sdo_pin.getNet()
+if driver(sdo_frame) is None or driver(sdo_frame).getInst().getName().replace("\\", "") != "u_core.u_ring.frame[0]":
+    fail("the ring_sdo pad is not driven by frame bit 0")
+(sdo_gate,) = take("ring_sdo gate", ["and2"], where(sdo_pin))
+sdo_out = new_net("reset_crossing_ring_sdo")
+move_pin(sdo_pin, sdo_out, "ring_sdo through the gate")
+connect(sdo_gate.findITerm("A"), sdo_frame, "frame bit 0")
+connect(sdo_gate.findITerm("B"), status_released, "status synchronizer's second stage, cleared at once")
+connect(sdo_gate.findITerm("X"), sdo_out, "ring_sdo, low in a ring reset")
+
 # Core reset of the accept logic at the first ring_clk edge
 # The register follows the ring's core reset synchronizer by one edge, so that
 # writes are accepted only once the configuration toggle has left reset.
