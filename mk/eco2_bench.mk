@@ -1,14 +1,16 @@
 # Reset crossing testbench
 
 ECO2_BENCH_DIR ?= build/eco2/reset_bench
-ECO2_BENCH_TESTS := ring_reset_repeat ring_reset_copy ring_reset_load core_reset_load
+ECO2_BENCH_TESTS := ring_reset_repeat ring_reset_copy ring_reset_load core_reset_load ring_sdo_reset
+# Release 1.4 clears the frame at once, so ring_sdo_reset has no fault to find there
+ECO2_BENCH_BAD_TESTS := ring_reset_repeat ring_reset_copy ring_reset_load core_reset_load
 ECO2_BENCH_JOBS ?= 4
 ECO2_BENCH_TIMEOUT ?= 300
 
 # Build reset_tb on the RTL files of the design description $(1), with
 # ring_cdc.sv and ctrl_ring.sv taken from the skewed copies that
 # eco2/tests/skew_crossing.py writes into $(2), and run every case in $(2),
-# at most $(ECO2_BENCH_JOBS) at once. Each case leaves its log and exit
+# at most $(ECO2_BENCH_JOBS) at once, or only the cases $(3) where given. Each case leaves its log and exit
 # status in $(2), and its progress lines are shown as it runs.
 define eco2_bench_run
 @rm -rf $(2) && mkdir -p $(2)
@@ -34,8 +36,8 @@ define eco2_bench_run
 	  $(GATING_BENCH_DIR)/cells.sv $(GATING_BENCH_SRAM) $$skewed eco2/tests/reset_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -n 20 $(2)/build.log; echo "$@: FAIL the build stopped, see $(2)/build.log"; exit 1; }; \
 	echo "$@: built in $$(( $$(date +%s) - start )) s"
-@echo "$@: running $(ECO2_BENCH_TESTS), $(ECO2_BENCH_JOBS) at a time"
-@printf '%s\n' $(ECO2_BENCH_TESTS) | xargs -P $(ECO2_BENCH_JOBS) -n 1 sh -c '\
+@echo "$@: running $(or $(3),$(ECO2_BENCH_TESTS)), $(ECO2_BENCH_JOBS) at a time"
+@printf '%s\n' $(or $(3),$(ECO2_BENCH_TESTS)) | xargs -P $(ECO2_BENCH_JOBS) -n 1 sh -c '\
 	  test=$$1; start=$$(date +%s%N); \
 	  { timeout $(ECO2_BENCH_TIMEOUT) stdbuf -oL $(2)/obj/reset_tb +verilator+seed+1 +test=$$test 2>&1; \
 	    echo $$? > $(2)/$$test.status; } | tee $(2)/$$test.log \
@@ -46,7 +48,7 @@ define eco2_bench_run
 	    $$(cat $(2)/$$test.status) $$((centiseconds / 100)) $$((centiseconds % 100))' run
 endef
 
-.PHONY: eco2-bench eco2-bench-bad eco2-skew-bad
+.PHONY: eco2-bench eco2-bench-bad eco2-skew-bad eco2-sdo-bad
 
 # Pass when every case exited 0 and ended on BENCH PASS
 eco2-bench: eco2-sources
@@ -68,15 +70,19 @@ ECO2_BENCH_KINDS_ring_reset_repeat := strobes
 ECO2_BENCH_KINDS_ring_reset_copy := torn lost
 ECO2_BENCH_KINDS_ring_reset_load := holding
 ECO2_BENCH_KINDS_core_reset_load := holding refused
+ECO2_BENCH_KINDS_ring_sdo_reset := sdo
 ECO2_BENCH_NEEDED_ring_reset_repeat := strobes
 ECO2_BENCH_NEEDED_ring_reset_copy := torn
 ECO2_BENCH_NEEDED_ring_reset_load := holding
 ECO2_BENCH_NEEDED_core_reset_load := holding
+ECO2_BENCH_NEEDED_ring_sdo_reset := sdo
 ECO2_BENCH_MESSAGE_strobes := restart and [0-9]+ BIST strobes
 ECO2_BENCH_MESSAGE_torn := config_pending torn
 ECO2_BENCH_MESSAGE_holding := holding register neither old nor new
-ECO2_BENCH_BAD_LINES := ERROR (ring|core) reset [0-9]+ ps before (a core edge|the copy edge|the load edge): \
-	([0-9]+ restart and [0-9]+ BIST strobes|config_pending torn|config_pending kept the old configuration|holding register neither old nor new|refused 1 with)
+ECO2_BENCH_MESSAGE_sdo := ring_sdo [01xz] [0-9]+ ps after the assertion
+ECO2_BENCH_BAD_LINES := ERROR ((ring|core) reset [0-9]+ ps before (a core edge|the copy edge|the load edge): \
+	([0-9]+ restart and [0-9]+ BIST strobes|config_pending torn|config_pending kept the old configuration|holding register neither old nor new|refused 1 with)\
+	|ring reset [0-9]+ ps after a ring edge: ring_sdo [01xz] [0-9]+ ps after the assertion)
 
 # Judge case $(2) in the folder $(1), and note a wrong outcome in $(1)/bad.failed
 define eco2_bench_failed
@@ -97,8 +103,8 @@ define eco2_bench_failed
 	fi
 endef
 
-eco2-bench-bad: eco-sources eco2-skew-bad
-	$(call eco2_bench_run,eco/design.json,$(ECO2_BENCH_DIR)/release-1.4)
+eco2-bench-bad: eco-sources eco2-skew-bad eco2-sdo-bad
+	$(call eco2_bench_run,eco/design.json,$(ECO2_BENCH_DIR)/release-1.4,$(ECO2_BENCH_BAD_TESTS))
 	@rm -f $(ECO2_BENCH_DIR)/release-1.4/bad.failed
 	$(call eco2_bench_failed,$(ECO2_BENCH_DIR)/release-1.4,ring_reset_repeat)
 	$(call eco2_bench_failed,$(ECO2_BENCH_DIR)/release-1.4,ring_reset_copy)
@@ -142,3 +148,27 @@ eco2-skew-bad: eco-sources
 	done; \
 	if [ $$failed != 0 ]; then exit 1; fi; \
 	echo "$@: skew_crossing.py refused both damaged sources and wrote no copy, as it must"
+
+# ring_sdo_reset must fail on the RTL of release 1.5's first chip: the patched
+# sources with ring_sdo taken straight from frame bit 0, without the gate
+ECO2_SDO_BAD_DIR ?= build/eco2/sdo_bad
+ECO2_SDO_GATE := assign ring_sdo = ring_sdo_frame & ring_rst_status_released_n;
+ECO2_SDO_NO_GATE := assign ring_sdo = ring_sdo_frame;
+
+eco2-sdo-bad: eco2-sources
+	@rm -rf $(ECO2_SDO_BAD_DIR) && mkdir -p $(ECO2_SDO_BAD_DIR)/src
+	@cp -r $(ECO2_SRC_DIR)/rtl $(ECO2_SDO_BAD_DIR)/src/
+	@grep -qxF '  $(ECO2_SDO_GATE)' $(ECO2_SDO_BAD_DIR)/src/rtl/baguio_core.sv \
+	  || { echo "$@: FAIL no ring_sdo gate to take out in baguio_core.sv"; exit 1; }
+	@sed -i 's/^  $(ECO2_SDO_GATE)$$/  $(ECO2_SDO_NO_GATE)/' $(ECO2_SDO_BAD_DIR)/src/rtl/baguio_core.sv
+	@grep -qxF '  $(ECO2_SDO_NO_GATE)' $(ECO2_SDO_BAD_DIR)/src/rtl/baguio_core.sv \
+	  || { echo "$@: FAIL the gate was not taken out"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [f.replace(sys.argv[2] + "/", sys.argv[3] + "/", 1) for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[4], "w"), indent=1)' eco2/design.json $(ECO2_SRC_DIR) $(ECO2_SDO_BAD_DIR)/src \
+	  $(ECO2_SDO_BAD_DIR)/design.json
+	$(call eco2_bench_run,$(ECO2_SDO_BAD_DIR)/design.json,$(ECO2_SDO_BAD_DIR)/run,ring_sdo_reset)
+	@rm -f $(ECO2_SDO_BAD_DIR)/run/bad.failed
+	$(call eco2_bench_failed,$(ECO2_SDO_BAD_DIR)/run,ring_sdo_reset)
+	@if [ -f $(ECO2_SDO_BAD_DIR)/run/bad.failed ]; then echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: ring_sdo_reset failed without the ring_sdo gate, as it must"

@@ -516,6 +516,43 @@ module reset_tb;
              writes_lost);
   endtask
 
+  // Ring reset across a ring period, with frame bit 0 at 1
+  // ring_sdo must read 0 from the assertion of ring_rst_n to its release,
+  // also before the first ring_clk edge of the reset, which clears the frame.
+  task automatic ring_sdo_reset();
+    int   offset_ps;
+    int   low_ps;
+    logic seen;
+    points = RING_PERIOD_PS / step_ps;
+    for (point = 0; point < points; point++) begin
+      offset_ps = point * step_ps;
+      point_failed = 0;
+      ring_sdi = 1;
+      repeat (FRAME) ring_step();
+      if (ring_sdo !== 1'b1) begin
+        stop($sformatf("ring_sdo reads %b after %0d ones were shifted in", ring_sdo, FRAME));
+      end
+      @(posedge ring_clk);
+      #(real'(offset_ps) / 1000.0);
+      ring_rst_n = 0;
+      // Sample from the assertion on, each 100 ps, for the whole reset
+      for (low_ps = 0; low_ps < int'(RESET_NS * 1000.0); low_ps += 100) begin
+        #0.1;
+        seen = ring_sdo;
+        if (seen !== 1'b0) begin
+          fail("sdo", $sformatf("ring reset %0d ps after a ring edge: ring_sdo %b %0d ps after the assertion",
+                                offset_ps, seen, low_ps + 100));
+          break;
+        end
+      end
+      #(RESET_NS - real'(low_ps) / 1000.0);
+      ring_rst_n = 1;
+      ring_sdi = 0;
+      settle();
+      end_point();
+    end
+  endtask
+
   // Run the case
   initial begin
     adc_data = '0;
@@ -536,9 +573,11 @@ module reset_tb;
              dut.u_core.u_ring.ACCEPT_LAG * 1000.0);
     power_up();
 
-    // Take the sweep step, 5 ps across a core period and 50 ps across a ring period
+    // Take the sweep step, 5 ps across a core period and 50 ps across a ring
+    // period, 4 ns for ring_sdo across a ring period
     if (!$value$plusargs("step_ps=%d", step_ps)) begin
-      step_ps = test_name == "ring_reset_load" || test_name == "core_reset_load" ? 50 : 5;
+      step_ps = test_name == "ring_sdo_reset" ? 4000
+              : test_name == "ring_reset_load" || test_name == "core_reset_load" ? 50 : 5;
     end
     if (step_ps <= 0) begin
       stop($sformatf("sweep step of %0d ps", step_ps));
@@ -549,6 +588,7 @@ module reset_tb;
       "ring_reset_copy": ring_reset_copy();
       "ring_reset_load": reset_load(1'b0);
       "core_reset_load": reset_load(1'b1);
+      "ring_sdo_reset": ring_sdo_reset();
       default: stop($sformatf("no case named %s", test_name));
     endcase
 
