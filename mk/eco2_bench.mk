@@ -80,9 +80,10 @@ ECO2_BENCH_MESSAGE_strobes := restart and [0-9]+ BIST strobes
 ECO2_BENCH_MESSAGE_torn := config_pending torn
 ECO2_BENCH_MESSAGE_holding := holding register neither old nor new
 ECO2_BENCH_MESSAGE_sdo := ring_sdo [01xz] [0-9]+ ps after the assertion
-ECO2_BENCH_BAD_LINES := ERROR ((ring|core) reset [0-9]+ ps before (a core edge|the copy edge|the load edge): \
-	([0-9]+ restart and [0-9]+ BIST strobes|config_pending torn|config_pending kept the old configuration|holding register neither old nor new|refused 1 with)\
-	|ring reset [0-9]+ ps after a ring edge: ring_sdo [01xz] [0-9]+ ps after the assertion)
+ECO2_BENCH_CROSSING_LINES := (ring|core) reset [0-9]+ ps before (a core edge|the copy edge|the load edge): \
+	([0-9]+ restart and [0-9]+ BIST strobes|config_pending torn|config_pending kept the old configuration|holding register neither old nor new|refused 1 with)
+ECO2_BENCH_SDO_LINES := ring reset [0-9]+ ps after a ring edge: ring_sdo [01xz] [0-9]+ ps after the assertion
+ECO2_BENCH_BAD_LINES := ERROR ($(ECO2_BENCH_CROSSING_LINES)|$(ECO2_BENCH_SDO_LINES))
 
 # Judge case $(2) in the folder $(1), and note a wrong outcome in $(1)/bad.failed
 define eco2_bench_failed
