@@ -574,9 +574,9 @@ module reset_tb;
     power_up();
 
     // Take the sweep step, 5 ps across a core period and 50 ps across a ring
-    // period, 4 ns for ring_sdo across a ring period
+    // period, 1 ns for ring_sdo across a ring period
     if (!$value$plusargs("step_ps=%d", step_ps)) begin
-      step_ps = test_name == "ring_sdo_reset" ? 4000
+      step_ps = test_name == "ring_sdo_reset" ? 1000
               : test_name == "ring_reset_load" || test_name == "core_reset_load" ? 50 : 5;
     end
     if (step_ps <= 0) begin
