@@ -31,7 +31,7 @@ define eco2_bench_run
 	echo "$@: building reset_tb on the files of $(1) with the skewed copies in $(2)/skewed"; \
 	start=$$(date +%s); \
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j $(ECO2_BENCH_JOBS) \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DRESET_TB_SKEWED --x-initial unique --x-assign unique -j $(ECO2_BENCH_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2)/obj -o reset_tb --top-module reset_tb \
 	  $(GATING_BENCH_DIR)/cells.sv $(GATING_BENCH_SRAM) $$skewed eco2/tests/reset_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -n 20 $(2)/build.log; echo "$@: FAIL the build stopped, see $(2)/build.log"; exit 1; }; \

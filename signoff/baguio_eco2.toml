@@ -32,6 +32,14 @@ top = "adc_format_tb"
 files = ["eco/tests/adc_format_tb.sv"]
 plusargs = ["+test=offset_binary", "+test=mid_bearing", "+test=readback", "+test=resets_core", "+test=resets_ring"]
 
+# Reset crossing testbench, its ring_sdo case, counted for coverage and mutants
+# The crossing cases need the skewed copies that make eco2-bench writes, and
+# run there.
+[[extra_bench]]
+top = "reset_tb"
+files = ["eco2/tests/reset_tb.sv"]
+plusargs = ["+test=ring_sdo_reset"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "mbist"

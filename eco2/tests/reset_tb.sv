@@ -568,9 +568,15 @@ module reset_tb;
       test_name = "ring_reset_repeat";
     end
     // Report the assumed arrival differences of the skewed copies
+    // Without them (sign-off's runs of ring_sdo_reset) every clear, copy and
+    // accept arrives at once.
+`ifdef RESET_TB_SKEWED
     $display("%s %s: clear of toggle_last %.0f ps late, copy %.0f ps late, accept %.0f ps late", stamp(),
              test_name, dut.u_core.u_ring_cdc.TOGGLE_CLEAR_LAG * 1000.0, dut.u_core.u_ring_cdc.COPY_LAG * 1000.0,
              dut.u_core.u_ring.ACCEPT_LAG * 1000.0);
+`else
+    $display("%s %s: no skewed copies, every clear, copy and accept arrives at once", stamp(), test_name);
+`endif
     power_up();
 
     // Take the sweep step, 5 ps across a core period and 50 ps across a ring
