@@ -66,6 +66,11 @@ module reset_tb;
     .scan_out   (scan_out)
   );
 
+  // The crossing cases watch registers inside the core and run only on the
+  // skewed copies, which make eco2-bench builds with RESET_TB_SKEWED. Without
+  // it (sign-off's runs, on netlists without hierarchy) only ring_sdo_reset,
+  // which reads the pins alone, is built.
+`ifdef RESET_TB_SKEWED
   // Crossing registers, watched inside the core
   wire config_t pending = dut.u_core.u_ring_cdc.config_pending;
   wire          loaded = dut.u_core.u_ring_cdc.config_loaded;
@@ -81,6 +86,7 @@ module reset_tb;
   wire          config_toggle = dut.u_core.u_ring.config_toggle;
   wire          refused = dut.u_core.u_ring.refused;
   wire [HOLDING_BITS-1:0] holding = {holding_bist_start, holding_restart, holding_config};
+`endif
 
   string test_name;
   int    step_ps;
@@ -189,6 +195,7 @@ module reset_tb;
     end
   end
 
+`ifdef RESET_TB_SKEWED
   // Count command strobes once per core cycle
   always @(negedge core_clk) begin
     if (restart_strobe === 1'b1) begin
@@ -207,6 +214,7 @@ module reset_tb;
     bist_starts = 0;
     unknown_strobes = 0;
   endtask
+`endif
 
   // Ring transfers
   task automatic ring_step();
@@ -260,6 +268,7 @@ module reset_tb;
     end
   endtask
 
+`ifdef RESET_TB_SKEWED
   function automatic int bits_of_new(input logic [HOLDING_BITS-1:0] value, input logic [HOLDING_BITS-1:0] old,
                                      input logic [HOLDING_BITS-1:0] new_value);
     return $countones((value ~^ new_value) & (old ^ new_value));
@@ -515,6 +524,7 @@ module reset_tb;
     $display("%s %s: the holding register took %0d writes whole and kept %0d", stamp(), test_name, writes_taken,
              writes_lost);
   endtask
+`endif
 
   // Ring reset across a ring period, with frame bit 0 at 1
   // ring_sdo must read 0 from the assertion of ring_rst_n to its release,
@@ -568,8 +578,6 @@ module reset_tb;
       test_name = "ring_reset_repeat";
     end
     // Report the assumed arrival differences of the skewed copies
-    // Without them (sign-off's runs of ring_sdo_reset) every clear, copy and
-    // accept arrives at once.
 `ifdef RESET_TB_SKEWED
     $display("%s %s: clear of toggle_last %.0f ps late, copy %.0f ps late, accept %.0f ps late", stamp(),
              test_name, dut.u_core.u_ring_cdc.TOGGLE_CLEAR_LAG * 1000.0, dut.u_core.u_ring_cdc.COPY_LAG * 1000.0,
@@ -590,12 +598,14 @@ module reset_tb;
     end
 
     case (test_name)
+`ifdef RESET_TB_SKEWED
       "ring_reset_repeat": ring_reset_repeat();
       "ring_reset_copy": ring_reset_copy();
       "ring_reset_load": reset_load(1'b0);
       "core_reset_load": reset_load(1'b1);
+`endif
       "ring_sdo_reset": ring_sdo_reset();
-      default: stop($sformatf("no case named %s", test_name));
+      default: stop($sformatf("no case named %s in this build", test_name));
     endcase
 
     foreach (kind_errors[kind]) begin
