@@ -69,7 +69,7 @@ Every signal pin is a 3.3 V pad on the kit's I/O ring. Inputs are
    * - ``ring_sdo``
      - south
      - out
-     - Ring serial data out, changes after the rising edge of ``ring_clk``.
+     - Ring serial data out, changes after the rising edge of ``ring_clk``, and falls to 0 when ``ring_rst_n`` falls.
    * - ``ring_load``
      - south
      - in
@@ -254,8 +254,9 @@ Protocol
 
 At each rising edge of ``ring_clk`` with ``ring_load`` low, the frame shifts by
 one bit towards bit 0: bit F - 1 takes ``ring_sdi``, and bit 0 is shifted out.
-``ring_sdo`` always shows bit 0. You therefore send a frame bit 0 first, and
-read the previous frame bit 0 first during the same F clocks.
+``ring_sdo`` shows bit 0, and 0 during a ring reset (section Resets). You
+therefore send a frame bit 0 first, and read the previous frame bit 0 first
+during the same F clocks.
 
 A rising edge of ``ring_clk`` with ``ring_load`` high is a load. The frame does
 not shift on that edge. If the ``write`` bit of the frame is 1 and the core is
@@ -281,9 +282,9 @@ power-up.
 The ring's copy of the status word clears as soon as ``ring_rst_n`` falls. The
 frame and the ring's control clear at the first rising edge of ``ring_clk``
 after it falls. That edge still shifts or loads the frame, and the ring
-ignores every later edge while ``ring_rst_n`` is low. Until that edge
-``ring_sdo`` keeps the level of frame bit 0, which is undefined after
-power-up. A transfer is accepted
+ignores every later edge while ``ring_rst_n`` is low. ``ring_sdo`` reads 0
+from the moment ``ring_rst_n`` falls until the reset is released, also
+before that edge and with ``ring_clk`` stopped. A transfer is accepted
 from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Frame
@@ -529,7 +530,7 @@ edge. The minimum low time covers four ``ring_clk`` periods, so that the
 synchronizers of the slowest domain see the reset. While the core is in reset
 the ADC port drops every sample, the display outputs are low and ring writes
 are refused. While the ring is in reset it ignores ``ring_clk`` after the
-first edge. The core keeps its configuration through a ring reset, and the
+first edge, and ``ring_sdo`` reads 0 from the reset's assertion. The core keeps its configuration through a ring reset, and the
 ring keeps its holding register through a core reset.
 
 A ring write is refused while the core is in reset, and at the first three

@@ -464,7 +464,7 @@ refuses a write at the second and third edges and accepts one from the
 fourth, and a write at the first enters the holding register without reaching
 the core. If ``ring_clk`` is stopped during
 a ring reset, the frame and the ring's control clear at the first edge after
-the clock restarts, and ``ring_sdo`` keeps its level until then.
+the clock restarts, and ``ring_sdo`` reads 0 from the reset's assertion.
 
 The time after ``core_rst_n`` rises from which a trigger is accepted
 (Baguio-PC interface, section Trigger) covers the ADC domain's
@@ -1299,7 +1299,13 @@ usual clear feeds ``ring_xrst_n`` instead. The toggle pair in ``ring_cdc``
 and ``config_toggle`` in ``ctrl_ring`` are cleared by the core reset alone
 (``core_rst_sync_n`` and ``core_rst_ring_n``). ``core_in_reset`` comes from
 a register that follows ``core_rst_ring_n`` by one ``ring_clk`` edge, behind
-a bypass multiplexer for scan test like those of ``reset_sync``. The model
+a bypass multiplexer for scan test like those of ``reset_sync``.
+``ring_sdo`` takes frame bit 0 through an AND with the output of
+``u_ring_rst_status_sync`` before its bypass (a new ``released_n`` port of
+``reset_sync``), so that the pad reads 0 from the assertion of
+``ring_rst_n`` although the frame clears only at the next ``ring_clk`` edge.
+Taken before the bypass, the gate adds no path from the reset pin through
+logic to ``ring_sdo`` in scan test. The model
 is unchanged: its cases allow both outcomes of a ring reset that meets a
 configuration copy, and the chip now always gives the one in which the copy
 lands.
@@ -1307,7 +1313,7 @@ lands.
 Cells and nets
 ~~~~~~~~~~~~~~
 
-The change uses seven spare cells in two clusters, listed with every signal
+The change uses eight spare cells in three clusters, listed with every signal
 pin and its net in ``eco2/cells.tsv``. The inverters' inputs are tied low,
 so their outputs give the constant high that the new clears and first stage
 need.
@@ -1348,6 +1354,11 @@ need.
      - ``sg13g2_inv_1``
      - 670.56, 669.06
      - holds the register's ``RESET_B`` high
+   * - ``spare_0_0_and2``
+     - ``sg13g2_and2_1``
+     - 462.24, 461.16
+     - ``ring_sdo`` gate, frame bit 0 and
+       ``reset_crossing_status_released_n``
 
 Pins that move to other nets:
 
@@ -1373,6 +1384,9 @@ Pins that move to other nets:
    * - ``_49642_/B_N``, the accept gate
      - ``u_core.core_rst_ring_n``
      - ``reset_crossing_core_rst_accept_n``
+   * - ``u_pad_ring_sdo/c2p``
+     - ``ring_sdo_core`` (frame bit 0)
+     - ``reset_crossing_ring_sdo``, the gate's output
 
 Where no Metal1 to Metal3 segment of the old net can be cut to free a pin
 (``config_toggle``'s clear lands on a Metal3 trunk that passes over it), the
@@ -1409,10 +1423,12 @@ The change is built from the rebuilt release 1.4 database
      - Copies ``rtl/`` and ``model/`` to ``build/eco2/src`` and applies
        release 1.4's patches and ``eco2/rtl.patch``.
    * - ``make eco2-bench``
-     - Runs the four cases of ``reset_tb`` on skewed copies of the patched
-       crossing. ``eco2-bench-bad`` must see every case fail on release
-       1.4's RTL for its own fault, and ``eco2-skew-bad`` must see the skew
-       script refuse a source whose pattern is missing.
+     - Runs the five cases of ``reset_tb`` on skewed copies of the patched
+       crossing. ``eco2-bench-bad`` must see the four crossing cases fail on
+       release 1.4's RTL for their own faults, ``eco2-sdo-bad`` must see
+       ``ring_sdo_reset`` fail on the patched RTL with the ``ring_sdo`` gate
+       taken out, and ``eco2-skew-bad`` must see the skew script refuse a
+       source whose pattern is missing.
    * - ``make eco2-verify``
      - Runs sign-off's lock, design and bench checks of ``baguio_eco2``.
    * - ``make eco2-chip``
@@ -1479,10 +1495,16 @@ reaches half of the holding register and ``config_toggle`` 100 ps late.
      - A core reset at each 50 ps step of the ring period before a load edge
        leaves the holding register whole, ``refused`` at 1 only with the old
        value, and the core on its defaults with no command strobe.
+   * - ring_sdo_reset
+     - With the frame full of ones, a ring reset at each 1 ns step of a ring
+       period gives ``ring_sdo`` at 0 from 100 ps after the assertion to the
+       release.
 
 The locked testbench, the clock gate testbench and ``adc_format_tb`` run on
 the patched RTL unchanged, and the locked testbench runs on the changed
-netlist (``gatesim``), BIST on all eight macros included.
+netlist (``gatesim``), BIST on all eight macros included. Sign-off of
+``baguio_eco2`` also runs ``ring_sdo_reset``, which needs no skewed copy, as
+an extra testbench for coverage and mutants.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
