@@ -167,6 +167,30 @@ through the gate start at the clock pins of ``spare_2_0_ff_1`` and
 ``core_clk`` in mode shift and +54.69 ns against ``ring_clk`` in mode func
 (ideal clocks, no parasitics; sign-off's own figures are those above).
 
+Words and memories without a reset
+----------------------------------
+
+Run record reset-crossing-01 left the ADC FIFO words and the SRAM contents
+unexamined against the rule that no reset looks like a write. They were read
+against the RTL here; this is an argument, and no test covers it.
+
+- ADC FIFO (``adc_fifo``): both ends take the core reset, the write side
+  through the ADC domain's synchronizer and the read side through the
+  core's, and both clear at once. While the clear reaches the pointers at
+  different times, ``rd_count`` can read nonzero and a word can be written
+  or consumed; every pointer, synchronizer and the consumer's control is then
+  held cleared for the rest of the reset (at least 400 ns). The words have no
+  reset. After the release the read side reads only addresses that the
+  synchronized write pointer has passed, and the write side writes each such
+  address before its pointer passes it, so a word written during the
+  assertion is overwritten before it is read.
+- SRAM contents: the sweep leaves every reset with pulse A of the first pair
+  (``sweep_ctrl``: ``pulse_b`` 0, ``first_pair`` 1). The history banks are
+  read only for pulse B, at bins that pulse A of the same pair has written,
+  and the integrator reads its banks only after the first pair, which takes
+  zero instead (``integrator``, edge 2). A word written during a reset's
+  assertion is therefore written again before it is read.
+
 Still open
 ----------
 
