@@ -53,6 +53,6 @@ baguio_eco2,multicycles,3
 baguio_eco2,period_ns,8.333
 baguio_eco2,power_mw,82.9596
 baguio_eco2,setup_slack_ns,0.179624
-baguio_eco2,synth_cells,42273
+baguio_eco2,synth_cells,42547
 baguio_eco2,timed_endpoints,34081
-baguio_eco2,wire_length_um,2.2691e+06
+baguio_eco2,wire_length_um,2.26967e+06
