@@ -439,9 +439,8 @@ Change flow of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 mends the reset crossings in the same way, on release 1.4's
-final database. It passes sign-off, but one own check fails on it (see
-Limitations and open items), so release 1.4 stays the chip that is handed
-off. Its cells, nets and
+final database, and is the chip that is handed off (run release-1.5b). Its
+cells, nets and
 targets are given in the Baguio-PC specification, section Reset crossing
 change (release 1.5). ``make eco2-chip`` rebuilds release 1.4 where needed
 and writes into ``build/baguio_eco2``. The steps are those of release 1.4,
@@ -461,8 +460,10 @@ with three differences:
    no notch.
 
 The level ``baguio_eco2`` lists the three new flops and ``spare_2_0_gate``,
-whose cluster lost both its flops, under ``except``. ``make signoff-eco2``
-signs off the change alone and writes its views into ``build/views_eco2``.
+whose cluster lost both its flops, under ``except``, and runs the reset
+testbench's ``ring_sdo_reset`` as an extra testbench for coverage and
+mutants. ``make signoff-eco2`` signs off the change alone and writes its
+views into ``build/views_eco2``.
 
 Hand-off views
 --------------
@@ -493,18 +494,16 @@ sign-off.
 Limitations and open items
 --------------------------
 
-Run release-1.5 passed sign-off at every level, release 1.3 and release 1.4
-rebuilt and release 1.5's changed chip, with the release bars. Release 1.4
-is the signed-off chip: on release 1.5's netlist the four-state simulation
-finds ``ring_sdo`` unknown from the resets' assertion until the first
-``ring_clk`` edge, because the frame now clears at that edge. Hold
-``ring_rst_n`` low across at least one ``ring_clk`` edge before you read
-``ring_sdo``, as the minimum low time of the reset already requires. The
-documents describe release 1.5. On release 1.4 a ring write is accepted from
-the third ``ring_clk`` edge after ``core_rst_n`` rises, a ring reset clears
-the frame at once, and a ring reset alone also clears the configuration
-crossing, with the faults that release 1.5 mends (a repeated command or a
-torn copy when the reset meets a copy). These limitations remain.
+Run release-1.5b signed off every level, release 1.3 and release 1.4
+rebuilt and release 1.5's changed chip, with the release bars, and release
+1.5 is the chip that is handed off. The documents describe it. Where a board
+still carries release 1.4: there a ring write is accepted from the third
+``ring_clk`` edge after ``core_rst_n`` rises, a ring reset clears the frame at
+once, and a ring reset alone also clears the configuration crossing, with
+the faults that release 1.5 mends (a repeated command or a torn copy when the
+reset meets a copy). The first chip of release 1.5 (run release-1.5) was not
+handed off: its ``ring_sdo`` showed frame bit 0 until the first ``ring_clk``
+edge of a ring reset. These limitations remain.
 
 - Capture is timed only at the shift rate of 25 MHz, by the shift mode, which
   covers stuck-at capture. At-speed capture is not planned, and no test

@@ -1460,8 +1460,7 @@ starts from ``build/baguio_eco/final.odb`` and keeps and holds what
 ``baguio_eco`` does. The three new flops and ``spare_2_0_gate`` are listed
 under ``except``, because the clock tree comparison lists them. ``make
 signoff`` signs off ``baguio``, ``baguio_eco`` and ``baguio_eco2`` in turn,
-and ``baguio_eco2`` is to be handed off once its four-state simulation
-passes.
+and ``baguio_eco2`` is the chip that is handed off.
 
 Verification
 ~~~~~~~~~~~~
@@ -1510,10 +1509,10 @@ Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Every check of sign-off must pass at all three levels, and every figure that
-release 1.4 meets must still be met. Run release-1.5 (commit 29a1bef) passed
-sign-off at every level with these figures, and the four-state simulation of
-the changed netlist failed (``ring_sdo`` unknown until the first
-``ring_clk`` edge of the reset).
+release 1.4 meets must still be met. Run release-1.5b signed off every level
+with these figures. The first chip of release 1.5 (run release-1.5) failed
+the four-state simulation (``ring_sdo`` unknown until the first ``ring_clk``
+edge of the reset) and was not handed off.
 
 ===================================  =================  ===========  ===========
 Figure                               Target             Release 1.4  Release 1.5
@@ -1525,10 +1524,11 @@ Skew, functional ``core_clk`` sinks  at most 0.45 ns    0.362 ns     0.362 ns
 Setup slack, func, slow corner       not negative       +0.180 ns    +0.180 ns
 Hold slack, every mode and corner    not negative       +0.053 ns    +0.053 ns
 Cells added by the change            none                            0
-Nets whose wiring changed                                            32
-reset_tb on the patched RTL          4 of 4 pass                     4 of 4
+Nets whose wiring changed                                            48
+reset_tb on the patched RTL          5 of 5 pass                     5 of 5
 reset_tb on release 1.4's RTL        4 of 4 fail                     4 of 4
-Four-state simulation, netlist       no unknown output  pass         fails
+``ring_sdo_reset`` without the gate  fails                           fails
+Four-state simulation, netlist       no unknown output  pass         pass
 ===================================  =================  ===========  ===========
 
 Timing budgets

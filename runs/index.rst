@@ -10,7 +10,9 @@ goes, clocks-02 the clock tree for the 26 gates of release 1.2, clocks-03
 the spare gates and the balancing on global routes of release 1.3, and
 adc-format-01 and adc-format-02 the metal-only change of release 1.4,
 release-1.4 its release run, reset-crossing-01 the reset crossing change of
-release 1.5, and release-1.5 its release run. Slacks are at
+release 1.5, release-1.5 its first release run, reset-crossing-02 the
+``ring_sdo`` gate that its four-state simulation called for, and
+release-1.5b the release run that signed release 1.5 off. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
 Area is placed standard-cell area without fill, and cells are the logic
 cells of synthesis. A dash means that the run did not reach or measure the
@@ -219,3 +221,23 @@ figure. From route-02 on the figures are sign-off's.
      - 0
      - 864,638
      - 42,273
+   * - reset-crossing-02
+     - 9198bfa
+     - the ``ring_sdo`` gate on a copy of run release-1.5's build, sign-off of ``baguio_eco2``: 31 passed with the record; a new mutant survived the locked testbench, caught by ``ring_sdo_reset`` as an extra testbench (a856c05)
+     - +0.180
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 864,638
+     - 42,547
+   * - release-1.5b
+     - a856c05
+     - every level from a fresh clone of 283786f moved to a856c05: ``baguio`` 29, ``baguio_eco`` 30 and ``baguio_eco2`` 30 checks passed with every own check, the scan flush and the four-state simulation; release bars passed at all three levels (30, 31 and 31 checks)
+     - +0.180
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 864,638
+     - 42,547

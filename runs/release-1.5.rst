@@ -104,7 +104,9 @@ In scan test the reset synchronizer's bypass passes ``ring_rst_n`` straight
 to the gate, which makes a combinational path from an input to an output of
 the shift clock, over about 700 um of new wire. That run was stopped, and the
 gate was taken out again (b576878). A gate that takes the synchronizer's
-output ahead of its bypass would leave no such path; it was not built.
+output ahead of its bypass would leave no such path; it was not built in
+this run. Run record reset-crossing-02 builds it, and run release-1.5b signs
+it off.
 
 Record and release bars
 -----------------------

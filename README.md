@@ -19,60 +19,69 @@ and either reset just before a ring load edge could leave the holding
 register with part of a write. The configuration toggle pair is now cleared
 by the core reset alone, and the ring's frame, control and accept logic take
 either reset at the first `ring_clk` edge after the pin falls (specification,
-sections Resets and Reset crossing change; interface, section Resets). Seven
-spare cells are rewired and seven pins move between nets, with new wires on
-Metal1 to Metal3 and Via1 and Via2 only. The change is a script on the
-rebuilt release 1.4 database (`eco2/`, `mk/eco2.mk`), judged by its own
-sign-off level, `baguio_eco2` (`signoff/baguio_eco2.toml`, the same locked
-limits, with a `[frozen]` table that holds Via3 and every layer above).
-Release 1.4's patches and scripts build the database that the change starts
-from, so they stay in the build and in CI.
+sections Resets and Reset crossing change; interface, section Resets).
+`ring_sdo` passes a gate with the status crossing's ring reset synchronizer,
+taken ahead of its scan bypass, so that the pad reads 0 from a ring reset's
+assertion although the frame clears only at that edge. Eight spare cells are
+rewired and eight pins move between nets, with new wires on Metal1 to Metal3
+and Via1 and Via2 only. The change is a script on the rebuilt release 1.4
+database (`eco2/`, `mk/eco2.mk`), judged by its own sign-off level,
+`baguio_eco2` (`signoff/baguio_eco2.toml`, the same locked limits, with a
+`[frozen]` table that holds Via3 and every layer above). Release 1.4's
+patches and scripts build the database that the change starts from, so they
+stay in the build and in CI.
 
-Release 1.5 passes `signoff` at every level, with the release bars, but it
-is **not signed off** by the project's rule, because one own check fails on
-its netlist: the four-state simulation finds `ring_sdo` unknown for 8
-samples between the resets' assertion and the first `ring_clk` edge. The
-frame now clears only at that edge, so until then the pad shows the frame's
-power-up state, where release 1.4 showed 0 (see Open). Release 1.4 stays
-the signed-off chip. The interface, specification and integration notes
-describe release 1.5; the integration notes, section Limitations and open
-items, say how release 1.4 differs at its reset pins.
+Release 1.5 is signed off and is the chip that is handed off: `signoff`
+ends in SIGNOFF PASS at all three levels, with the release bars, and every
+own check, the scan flush, the four-state simulation and the ADC format
+testbench pass on its netlist. The interface, specification and integration
+notes describe it; the integration notes, section Limitations and open
+items, say how release 1.4 differs at its reset pins. The first chip of
+release 1.5 (run release-1.5) was not handed off: the four-state simulation
+found `ring_sdo` unknown from the resets' assertion until the first
+`ring_clk` edge, and a first gate, through the synchronizer's scan bypass,
+failed shift-mode output timing (-8.623 ns, `ring_rst_n` to `ring_sdo`);
+run record reset-crossing-02 gives the gate that replaced it.
 
-Run release-1.5 (`runs/release-1.5.rst`) built every level from a fresh
-clone of commit 29a1bef with an empty build folder, at 8 threads: `make
-signoff SIGNOFF_FLAGS=--record` rebuilt release 1.3 (`SIGNOFF PASS baguio:
-29 passed`), matched both start fingerprints (release 1.3 and release 1.4,
-18 of 18 items each), and signed off release 1.4 (`SIGNOFF PASS baguio_eco:
-30 passed`), with every own check, the scan flush, the four-state simulation,
-the ADC format testbench on the netlist and the views passing at both
-levels. `make signoff-eco2 SIGNOFF_FLAGS=--record` ran from the same clone
-beside it: `SIGNOFF PASS baguio_eco2: 30 passed; not applicable: rebuilt,
-levels, faults, record`, the BIST and idle power runs, all 9 own checks, the
-ADC format testbench on the changed netlist (5 of 5) and the views passed;
-the four-state simulation failed as above, and the scan flush, which a make
-error had kept from running, passed when run again on the same netlist. The
-release bars (`signoff run ... --release` at each level, from the checkout
-that holds the record, commit 5bc5d2a) end in `SIGNOFF PASS baguio: 30
-passed`, `SIGNOFF PASS baguio_eco: 31 passed` and `SIGNOFF PASS baguio_eco2: 31
-passed`, the lock and the record included. A gate
-that holds `ring_sdo` low from the reset's assertion (commit 640ec79) was
-built and run through sign-off, which it failed on shift-mode output
-timing (-8.623 ns, `ring_rst_n` to `ring_sdo` through the scan bypass) and
-was taken out again (b576878).
+Run release-1.5b (`runs/release-1.5b.rst`) built every level from a fresh
+clone of commit 283786f with an empty build folder, at 8 threads, moved to
+commit a856c05 (the level's extra testbench; no build input changed) before
+any release 1.5 step ran: `make signoff SIGNOFF_FLAGS=--record` rebuilt
+release 1.3 (`SIGNOFF PASS baguio: 29 passed`), matched both start
+fingerprints (release 1.3 and release 1.4, 18 of 18 items each), and signed
+off release 1.4 (`SIGNOFF PASS baguio_eco: 30 passed`), each with every own check, the scan
+flush, the four-state simulation and the views passing. `make signoff-eco2
+SIGNOFF_FLAGS=--record` ran from the same clone beside it: `SIGNOFF PASS
+baguio_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`,
+and its BIST and idle power runs, all 9 own checks, the scan flush, the
+four-state simulation (`ring_sdo` known from 20 ns), the ADC format
+testbench on the changed netlist (5 of 5) and the views passed. `make
+signoff` was stopped when it reached the level a second time, so the run is
+two commands from one clone. The release bars (`signoff run ... --release`
+at each level, from the checkout that holds the record, commit 8e42855) end in `SIGNOFF PASS baguio: 30 passed`, `SIGNOFF PASS
+baguio_eco: 31 passed` and `SIGNOFF PASS baguio_eco2: 31 passed`, the lock
+and the record included.
 
-| Release 1.5 target (run release-1.5, commit 29a1bef) | Limit | Measured | Check |
+![Release 1.5](doc/figures/baguio_eco2_routed.png)
+
+The picture shows release 1.5's changed chip of run release-1.5b before fill,
+with the three clusters whose cells the change uses marked in red:
+`spare_2_0` (status synchronizer), `spare_1_1` (accept register) and
+`spare_0_0` (`ring_sdo` gate), all in the south-west quarter of the core.
+
+| Release 1.5 target (run release-1.5b, commit a856c05) | Limit | Measured | Check |
 |---|---|---|---|
-| Chip power, last B pulse / BIST / idle | release 1.4 (82.96 / 42.10 / 18.68 mW) within 0.2 mW | 82.96 / 42.10 / 18.68 mW | signoff power |
+| Chip power, last B pulse / BIST / idle | release 1.4 (82.96 / 42.10 / 18.68 mW) within 0.2 mW | 82.960 / 42.103 / 18.681 mW | signoff power |
 | Setup / hold slack, each mode and corner | 0 ns | func slow +0.180 ns, hold +0.053 ns (fast), as in release 1.4; shift slow +3.943 ns (release 1.4 +3.973, the new ring leaf loads) | signoff slack |
 | Core clock skew over functional sinks, slow / typ / fast; insertion | 0.45 ns; 3.5 ns | 0.362 / 0.296 / 0.258 ns; 2.649 ns, as in release 1.4 | clock-latency |
-| Own checks on the changed chip | pass | all 9 pass (spare audit with the cells of both changes); current density 62.3% of the 125 C limit, IR 0.544 / 0.587% at 1.25 times | own-checks |
-| Scan flush (chains unchanged) / four-state simulation of the changed netlist | pass | 4 chains shift their length / **fails**: `ring_sdo` unknown for 8 samples after the resets' assertion | scan-sim, xcheck |
-| Masks that change | Metal1 to Metal3, Via1, Via2 | 0 changes on Via3 to TopMetal2; cells added, removed, resized, moved 0; 32 nets rerouted | signoff frozen |
+| Own checks on the changed chip | pass | all 9 pass (spare audit with the cells of both changes, 20 cells in 6 clusters); current density 62.3% of the 125 C limit, IR 0.544 / 0.587% at 1.25 times | own-checks |
+| Scan flush (chains unchanged) / four-state simulation of the changed netlist | pass | 4 chains shift their length / no control output unknown (`ring_sdo` known from 20 ns) | scan-sim, xcheck |
+| Masks that change | Metal1 to Metal3, Via1, Via2 | 0 changes on Via3 to TopMetal2; cells added, removed, resized, moved 0; 48 nets changed by the change (28 for the function, 20 neighbours taken over by the branch router) | signoff frozen; the change's net report `reports/eco_nets.tsv` |
 | Equivalence with the patched RTL's synthesis, RTL, crossings | pass | pass, the new synchronizers under the reset scheme | signoff equiv, rtl, crossings |
 | DRC with density, LVS, routing, antennas, parasitics | clean, complete | clean | signoff drc, lvs, routing, antenna, parasitics |
-| Reset testbench on the patched RTL / on release 1.4's RTL | all pass / all fail | 4 of 4 pass / 4 of 4 fail, each for its own fault | eco2-bench, eco2-bench-bad |
+| Reset testbench on the patched RTL / on release 1.4's RTL / without the `ring_sdo` gate | all pass / all fail / fails | 5 of 5 pass / 4 of 4 crossing cases fail, each for its own fault / `ring_sdo_reset` fails, 100 of 100 points | eco2-bench, eco2-bench-bad, eco2-sdo-bad |
 | Locked testbench on the patched RTL and the changed netlist; ADC format testbench on the changed netlist | all pass | 11 of 11, BIST on all 8 macros included; 5 of 5 | signoff bench, gatesim, eco-bench-netlist |
-| Mutants / coverage on the patched RTL | release 1.4's 90% / 95%, 99.77% / 99.69% | 90.0% / 95.0%, 99.767% / 99.694% | signoff mutants, coverage |
+| Mutants / coverage on the patched RTL | 85% / 70%, 90% | 90.0% / 90.0% by the locked testbench alone (95.0% control with the extra testbenches; the new survivor, the gate input stuck at 1, is caught by `ring_sdo_reset`); 99.767% / 99.694% | signoff mutants, coverage |
 
 Release 1.4 adds `adc_format` (frame
 bit 41: 0 two's complement, the reset value; 1 offset binary, for which the
@@ -258,17 +267,12 @@ matches sign-off; the whole sign-off; the power report, pinout, integration
 notes with the metal-only change procedure, and hand-off views; release
 1.4's metal-only change, with its patches, testbench, start fingerprint,
 change scripts, sign-off level and views; release 1.5's reset crossing
-change, with its patch, testbench and its failing case on release 1.4,
-start fingerprint, change scripts, sign-off level and views.
+change, with its patch, testbench and its failing cases on release 1.4 and
+without the `ring_sdo` gate, start fingerprint, change scripts, sign-off
+level and views.
 
 Open: these are written down and not closed.
 
-- The four-state simulation fails on release 1.5's netlist (8 unknown
-  samples of `ring_sdo` from 20 ns, 10 ns after the resets' assertion, until
-  the first `ring_clk` edge), so release 1.5 is not signed off; the row stands
-  in `signoff/pending`. Gating the pad with the status crossing's ring reset
-  failed shift-mode output timing through the scan bypass; the next attempt
-  should take the synchronizer's output before its bypass.
 - A status read whose load edge falls within a few hundred picoseconds of
   the assertion of `core_rst_n` can show a mix of the status before the
   reset and zeros. The frame takes its status field from the ring's status
@@ -279,8 +283,10 @@ Open: these are written down and not closed.
   reset's assertion meets a send. Every reset holds the request toggle and
   sets the resend flag, so the word is loaded again, whole, at the edge that
   sends it; this rests on that argument and is not tested. The ADC FIFO
-  words and the SRAM contents, which no reset clears either, were not
-  examined against the rule of release 1.5.
+  words and the SRAM contents, which no reset clears either, were read
+  against the rule of release 1.5 (run record reset-crossing-02): a word
+  written while a reset asserts is written again before it is read. That is
+  an argument; no test covers it.
 - A write at the first `ring_clk` edge after `core_rst_n` falls, or at the
   first edge after `ring_clk` restarts when it was stopped through a whole
   core reset, enters the holding register but never reaches the core, and
@@ -288,7 +294,9 @@ Open: these are written down and not closed.
   asynchronous path at that edge, which is what release 1.5 removes. With
   `ring_clk` stopped, a ring reset clears the frame only at the first edge
   after the clock restarts; `ring_sdo` is held low by a gate meanwhile. Both
-  are stated in the interface.
+  are stated in the interface. How soon `ring_sdo` falls after `ring_rst_n`
+  is not timed (the timer does not follow a clear to its flop's output); the
+  reset testbench and the four-state simulation show it without delays.
 - The reset testbench models the arrival differences with assumed delays
   (40, 20 and 100 ps), not with delays extracted from the layout. The clears
   that now follow a `ring_clk` edge, and the second stage of the ring's reset
@@ -299,7 +307,7 @@ Open: these are written down and not closed.
   faults of the fixed old wires. In release 1.4, 12 neighbours were taken
   over on Metal1 to Metal3 (56 nets rerouted against the 34 that the change
   needs, `net14851` kept as it was above Metal3); in release 1.5, 20 neighbours
-  were taken over, and `frozen` counts 32 nets rerouted.
+  were taken over (48 nets changed against the 28 that the change needs).
 - `[frozen]` names only the new flops, and in release 1.5 the emptied spare
   clock gate, under `except`: the tool fails on a name that matches no
   change, and no kept item lists the other used cells.
@@ -334,7 +342,11 @@ Open: these are written down and not closed.
   shift rate, because no pattern generator is installed on the build machine.
 - Four mutants of sign-off's draw survive the locked testbench (ADC `wr_en`,
   the display gap counter, the history `read_pending` reset, and the clock
-  of FIFO word 15's gate); the review table gives each argument.
+  of FIFO word 15's gate); the review table gives each argument. At release
+  1.5's level the locked testbench also misses the `ring_sdo` gate's input
+  stuck at 1, which no locked case can see; the level's extra testbench
+  `ring_sdo_reset` catches it, but only the locked testbench binds at a
+  release (90.0% of the control draw, limit 70%).
 - The kit's I/O documentation gives no current rating for the supply pads,
   so the pad currents in the power report are compared with none.
 - The clock gate testbench's window checks use the ring-to-core lag measured
@@ -365,7 +377,7 @@ signed off.
 | `make eco-sources`, `eco-bench`, `eco-bench-netlist`, `eco-verify`, `eco-slack` | The patched RTL and model in `build/eco/src/`; the ADC format testbench on the patched RTL and on the changed netlist (each with a failing case on release 1.3); `baguio_eco`'s lock, design and bench; the worst slack of both levels at each mode and corner |
 | `make eco2-chip` | Release 1.5 on the rebuilt release 1.4 database in `build/baguio_eco2/`: the start compared with `eco2/release-1.4.fingerprint`, the spare cells wired and the reset pins moved (`eco2/eco_connect.py`, which must find the cells of `eco2/cells.tsv`), the branches routed on a copy without dangling nets (`eco2/eco_dangling.py`, `eco/eco_branches.py`) and added (`eco/eco_splice.py`), the notches beside old via pads filled (`eco2/eco_notch.py`), the final stage, the GDS with release 1.4's fill, and the synthesis of the patched RTL |
 | `make signoff-eco2` | `signoff run signoff/baguio_eco2.toml`, its BIST and idle power runs, the own checks on the changed chip (the spare audit with the cells of both changes), the scan flush and four-state simulation of its netlist, the ADC format testbench on its netlist, and its views in `build/views_eco2/` |
-| `make eco2-sources`, `eco2-bench`, `eco2-bench-bad`, `eco2-verify`, `eco2-slack` | The patched RTL in `build/eco2/src/`; the reset testbench on skewed copies of the patched crossing, and its failing case on release 1.4's RTL; `baguio_eco2`'s lock, design and bench; the worst slack of release 1.4 and 1.5 at each mode and corner |
+| `make eco2-sources`, `eco2-bench`, `eco2-bench-bad`, `eco2-sdo-bad`, `eco2-verify`, `eco2-slack`, `eco2-picture` | The patched RTL in `build/eco2/src/`; the five cases of the reset testbench on skewed copies of the patched crossing, the four crossing cases failing on release 1.4's RTL, and `ring_sdo_reset` failing on the patched RTL without the `ring_sdo` gate; `baguio_eco2`'s lock, design and bench; the worst slack of release 1.4 and 1.5 at each mode and corner; the picture of the changed chip |
 | `make views` | Hand-off views in `build/views/`: GDS with seal ring and fill, LEF abstract, Liberty and SPEF for each corner, final netlist with and without supply pins, SDC of both modes |
 | `make own-checks` | Insertion delay and skew, the frozen outline and utilization, TopMetal2 spacing, current density and IR drop per rail at 1.25 times, the paths between clocks (`clock-pairs`), the spare clusters (`spare-audit`), the clock gate enables' slack (`gate-slack`) and the shift-mode capture paths (`capture-paths`), on the final database and the sign-off runs |
 | `make spare-audit` | Every spare cluster's cells, places, ties, open outputs and clock feed from the trunk tap, no spare in a scan chain, the spare area and the largest distance from a row point to a cluster |
