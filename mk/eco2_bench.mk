@@ -10,7 +10,8 @@ ECO2_BENCH_TIMEOUT ?= 300
 # Build reset_tb on the RTL files of the design description $(1), with
 # ring_cdc.sv and ctrl_ring.sv taken from the skewed copies that
 # eco2/tests/skew_crossing.py writes into $(2), and run every case in $(2),
-# at most $(ECO2_BENCH_JOBS) at once, or only the cases $(3) where given. Each case leaves its log and exit
+# at most $(ECO2_BENCH_JOBS) at once, or only the cases $(3) where given. $(4)
+# adds options to the build, such as defines. Each case leaves its log and exit
 # status in $(2), and its progress lines are shown as it runs.
 define eco2_bench_run
 @rm -rf $(2) && mkdir -p $(2)
@@ -28,10 +29,10 @@ define eco2_bench_run
 	  esac; \
 	done; \
 	[ $$replaced = 2 ] || { echo "$@: FAIL $$replaced files of $(1) replaced by skewed copies, expected 2"; exit 1; }; \
-	echo "$@: building reset_tb on the files of $(1) with the skewed copies in $(2)/skewed"; \
+	echo "$@: building reset_tb on the files of $(1) with the skewed copies in $(2)/skewed$(if $(4), and $(4))"; \
 	start=$$(date +%s); \
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DRESET_TB_SKEWED --x-initial unique --x-assign unique -j $(ECO2_BENCH_JOBS) \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DRESET_TB_SKEWED $(4) --x-initial unique --x-assign unique -j $(ECO2_BENCH_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2)/obj -o reset_tb --top-module reset_tb \
 	  $(GATING_BENCH_DIR)/cells.sv $(GATING_BENCH_SRAM) $$skewed eco2/tests/reset_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -n 20 $(2)/build.log; echo "$@: FAIL the build stopped, see $(2)/build.log"; exit 1; }; \
@@ -86,20 +87,22 @@ ECO2_BENCH_SDO_LINES := ring reset [0-9]+ ps after a ring edge: ring_sdo [01xz] 
 ECO2_BENCH_BAD_LINES := ERROR ($(ECO2_BENCH_CROSSING_LINES)|$(ECO2_BENCH_SDO_LINES))
 
 # Judge case $(2) in the folder $(1), and note a wrong outcome in $(1)/bad.failed
+# The kinds, messages and error lines come from the variables that begin with
+# $(3), or with ECO2_BENCH where it is not given.
 define eco2_bench_failed
 @log=$(1)/$(2).log; \
 	kinds=$$(sed -n 's/.* $(2): [0-9]* errors of kind \([a-z]*\)$$/\1/p' $$log | tr '\n' ' ' | sed 's/ $$//'); \
 	if [ "$$(cat $(1)/$(2).status 2> /dev/null)" != 0 ] || ! grep -q "^BENCH FAIL [0-9]* errors in $(2)$$" $$log; then \
 	  echo "$@: $(2) did not fail on its own comparisons"; echo $(2) >> $(1)/bad.failed; \
-	elif [ -n "$$(echo " $$kinds" | tr ' ' '\n' | grep . | grep -vxF "$$(printf '%s\n' $(ECO2_BENCH_KINDS_$(2)))")" ] \
-	  || grep " $(2): ERROR " $$log | grep -Evq "$(ECO2_BENCH_BAD_LINES)"; then \
-	  grep " $(2): ERROR " $$log | grep -Ev "$(ECO2_BENCH_BAD_LINES)" | head -n 3; \
+	elif [ -n "$$(echo " $$kinds" | tr ' ' '\n' | grep . | grep -vxF "$$(printf '%s\n' $($(or $(3),ECO2_BENCH)_KINDS_$(2)))")" ] \
+	  || grep " $(2): ERROR " $$log | grep -Evq "$($(or $(3),ECO2_BENCH)_BAD_LINES)"; then \
+	  grep " $(2): ERROR " $$log | grep -Ev "$($(or $(3),ECO2_BENCH)_BAD_LINES)" | head -n 3; \
 	  echo "$@: $(2) failed for another reason than its crossing fault, errors of kind $$kinds"; \
 	  echo $(2) >> $(1)/bad.failed; \
-	elif ! echo " $$kinds " | grep -q " $(ECO2_BENCH_NEEDED_$(2)) "; then \
-	  echo "$@: $(2) failed without an error of kind $(ECO2_BENCH_NEEDED_$(2))"; echo $(2) >> $(1)/bad.failed; \
+	elif ! echo " $$kinds " | grep -q " $($(or $(3),ECO2_BENCH)_NEEDED_$(2)) "; then \
+	  echo "$@: $(2) failed without an error of kind $($(or $(3),ECO2_BENCH)_NEEDED_$(2))"; echo $(2) >> $(1)/bad.failed; \
 	else \
-	  grep -E " $(2): ERROR .*$(ECO2_BENCH_MESSAGE_$(ECO2_BENCH_NEEDED_$(2)))" $$log | head -n 2; \
+	  grep -E " $(2): ERROR .*$($(or $(3),ECO2_BENCH)_MESSAGE_$($(or $(3),ECO2_BENCH)_NEEDED_$(2)))" $$log | head -n 2; \
 	  echo "$@: $(2) failed as it must, $$(grep -h '^reset_tb: FAIL' $$log | sed 's/^reset_tb: FAIL [a-z_]*, //'), errors of kind $$kinds"; \
 	fi
 endef
@@ -122,7 +125,7 @@ ECO2_SKEW_BAD_DIR ?= build/eco2/skew_bad
 
 eco2-skew-bad: eco-sources
 	@rm -rf $(ECO2_SKEW_BAD_DIR) && mkdir -p $(ECO2_SKEW_BAD_DIR)
-	@failed=0; for damage in copy toggle; do \
+	@failed=0; for damage in copy toggle status; do \
 	  rm -rf $(ECO2_SKEW_BAD_DIR)/$$damage && mkdir -p $(ECO2_SKEW_BAD_DIR)/$$damage/src; \
 	  cp $(ECO_SRC_DIR)/rtl/ring_cdc.sv $(ECO_SRC_DIR)/rtl/ctrl_ring.sv $(ECO2_SKEW_BAD_DIR)/$$damage/src/; \
 	  case $$damage in \
@@ -130,6 +133,8 @@ eco2-skew-bad: eco-sources
 	      expected='assignment of copy not found';; \
 	    toggle) file=ctrl_ring.sv; from='config_toggle <= ~config_toggle;'; to='config_toggle <= !config_toggle;'; \
 	      expected='config_toggle flipped on accept not found';; \
+	    status) file=ring_cdc.sv; from='status_copy <= status_held;'; to='status_copy <= {status_held};'; \
+	      expected='status_copy loaded on a new request not found';; \
 	  esac; \
 	  sed -i "s/$$from/$$to/" $(ECO2_SKEW_BAD_DIR)/$$damage/src/$$file; \
 	  if ! grep -qF "$$to" $(ECO2_SKEW_BAD_DIR)/$$damage/src/$$file; then \
@@ -148,7 +153,7 @@ eco2-skew-bad: eco-sources
 	  fi; \
 	done; \
 	if [ $$failed != 0 ]; then exit 1; fi; \
-	echo "$@: skew_crossing.py refused both damaged sources and wrote no copy, as it must"
+	echo "$@: skew_crossing.py refused every damaged source and wrote no copy, as it must"
 
 # ring_sdo_reset must fail on the RTL of release 1.5's first chip: the patched
 # sources with ring_sdo taken straight from frame bit 0, without the gate

@@ -8,10 +8,12 @@ import sys
 
 # Arrival differences in picoseconds, assumed and not taken from a layout.
 # Each is a small fraction of a period and wider than the reset testbench's
-# sweep step (5 ps on core_clk, 50 ps on ring_clk), so that the sweep hits it.
+# sweep step (5 ps on core_clk, 50 ps on ring_clk, 5 ps around the load edge
+# of a status read), so that the sweep hits it.
 TOGGLE_CLEAR_LAG_PS = 40
 COPY_LAG_PS = 20
 ACCEPT_LAG_PS = 100
+STATUS_CLEAR_LAG_PS = 40
 
 # Bits of the configuration (166 in all) from which the enable arrives late
 LATE_FROM_BIT = 83
@@ -89,7 +91,83 @@ def skew_ring_cdc(text):
         "        config_loaded <= 1'b1;\n"
         "      end\n",
         "copy into config_pending, config_loaded and the command strobes")
+
+    # Delay the clear of the status copy's upper half
+    text = skew_status_copy(text)
     return text
+
+
+# Releases 1.4 and 1.5 clear status_copy with acknowledge, release 1.6 in a
+# block of its own
+STATUS_WITH_ACKNOWLEDGE = (
+    r"(  always_ff @\(posedge ring_clk or negedge (\w+)\) begin\n"
+    r"    if \(!\2\) begin\n"
+    r"      acknowledge <= 1'b0;\n)"
+    r"      status_copy <= '0;\n"
+    r"(    end else if \(request_seen != acknowledge\) begin\n"
+    r"      acknowledge <= request_seen;\n)"
+    r"      status_copy <= status_held;\n"
+    r"(    end\n"
+    r"  end\n)")
+STATUS_ALONE = (
+    r"  always_ff @\(posedge ring_clk or negedge (\w+)\) begin\n"
+    r"    if \(!\1\) begin\n"
+    r"      status_copy <= '0;\n"
+    r"    end else if \(request_seen != acknowledge\) begin\n"
+    r"      status_copy <= status_held;\n"
+    r"    end\n"
+    r"  end\n")
+
+
+def status_halves(clear):
+    return ("  // Model the later arrival of the clear at the upper half of status_copy\n"
+            f"  assign #(STATUS_CLEAR_LAG) status_upper_rst_n = {clear};\n"
+            "\n"
+            f"  always_ff @(posedge ring_clk or negedge {clear}) begin\n"
+            f"    if (!{clear}) begin\n"
+            "      status_copy[31:0] <= '0;\n"
+            "    end else if (request_seen != acknowledge) begin\n"
+            "      status_copy[31:0] <= status_held[31:0];\n"
+            "    end\n"
+            "  end\n"
+            "\n"
+            "  always_ff @(posedge ring_clk or negedge status_upper_rst_n) begin\n"
+            "    if (!status_upper_rst_n) begin\n"
+            "      status_copy[63:32] <= '0;\n"
+            "    end else if (request_seen != acknowledge) begin\n"
+            "      status_copy[63:32] <= status_held[63:32];\n"
+            "    end\n"
+            "  end\n")
+
+
+def skew_status_copy(text):
+    # Find the one block that clears and loads status_copy
+    what = "status_copy loaded on a new request"
+    found = [(match, True) for match in re.finditer(STATUS_WITH_ACKNOWLEDGE, text)]
+    found += [(match, False) for match in re.finditer(STATUS_ALONE, text)]
+    if not found:
+        raise PatternMissing(f"{what} not found, so the skew cannot be placed")
+    if len(found) > 1:
+        raise PatternMissing(f"{what} found {len(found)} times, expected once")
+    match, with_acknowledge = found[0]
+
+    # Split the copy in two halves, keeping the handshake where it was
+    if with_acknowledge:
+        clear = match.group(2)
+        replacement = match.group(1) + match.group(3) + match.group(4) + "\n" + status_halves(clear)
+    else:
+        clear = match.group(1)
+        replacement = status_halves(clear)
+    print(f"{NAME}: ring_cdc clears status_copy with {clear}"
+          f"{', beside acknowledge' if with_acknowledge else ', in a block of its own'}")
+    text = text[:match.start()] + replacement + text[match.end():]
+
+    return replace_once(
+        text,
+        r"(  logic    acknowledge;\n)",
+        r"\1  logic    status_upper_rst_n;\n\n"
+        f"  localparam realtime STATUS_CLEAR_LAG = {STATUS_CLEAR_LAG_PS}ps;\n",
+        "declaration of acknowledge")
 
 
 def skew_ctrl_ring(text):
@@ -145,7 +223,8 @@ def main():
     args = parser.parse_args()
 
     print(f"{NAME}: toggle_last clear {TOGGLE_CLEAR_LAG_PS} ps, copy {COPY_LAG_PS} ps, "
-          f"accept {ACCEPT_LAG_PS} ps late, from configuration bit {LATE_FROM_BIT} up")
+          f"accept {ACCEPT_LAG_PS} ps late, from configuration bit {LATE_FROM_BIT} up, "
+          f"status_copy[63:32] clear {STATUS_CLEAR_LAG_PS} ps late")
 
     # Skew both files before writing either, so that a refusal leaves no copy
     copies = {}
