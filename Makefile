@@ -204,20 +204,26 @@ verify:
 early: $(BUILD_DIR)/6_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/6_place.odb --out build/signoff/early
 
-# Whole sign-off of the chip, release 1.3, then release 1.4 and release 1.5
-# The changed chips of release 1.4 and 1.5 are built while release 1.3 is
-# signed off. Every step runs even where an earlier one failed. The target
-# fails unless sign-off ends in SIGNOFF PASS at every level and the BIST power
-# run, the own checks, the scan flush and the four-state simulation of each
-# final netlist all pass. It also writes the hand-off views.
+# Whole sign-off of the chip, release 1.3, then releases 1.4, 1.5 and 1.6
+# The changed chips of releases 1.4 to 1.6 are built while release 1.3 is
+# signed off, and their three levels are then signed off side by side. Every
+# step runs even where an earlier one failed. The target fails unless sign-off
+# ends in SIGNOFF PASS at every level and the BIST power run, the own checks,
+# the scan flush and the four-state simulation of each final netlist all pass.
+# It also writes the hand-off views.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/logs
+# Checks that one sign-off run of a changed level runs at once; the three
+# levels share the cores when make signoff runs them side by side
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_LEVEL_JOBS := 5
 .PHONY: signoff
 signoff: gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	echo "signoff: building the changed chips of release 1.4 and 1.5 beside the sign-off of release 1.3, log in $(SIGNOFF_LOGS)/eco_chip.log"; \
-	{ $(MAKE) --no-print-directory eco-chip && $(MAKE) --no-print-directory eco2-chip; } > $(SIGNOFF_LOGS)/eco_chip.log 2>&1 & eco_build=$$!; \
+	echo "signoff: building the changed chips of releases 1.4 to 1.6 beside the sign-off of release 1.3, log in $(SIGNOFF_LOGS)/eco_chip.log"; \
+	{ $(MAKE) --no-print-directory eco-chip && $(MAKE) --no-print-directory eco2-chip && $(MAKE) --no-print-directory eco3-chip; } \
+	  > $(SIGNOFF_LOGS)/eco_chip.log 2>&1 & eco_build=$$!; \
 	echo "signoff: whole run into $(SIGNOFF_RUN)"; \
 	$(SIGNOFF) --out $(SIGNOFF_RUN) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/full.log 2>&1; \
 	tail -n 40 $(SIGNOFF_LOGS)/full.log; \
@@ -232,11 +238,19 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD_DIR)/final.v SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	echo "signoff: release 1.4 and release 1.5, the metal-only changes on this database"; \
+	echo "signoff: releases 1.4, 1.5 and 1.6, the metal-only changes on this database, side by side"; \
 	if wait $$eco_build; then \
 	  grep -E "^(eco|eco_fill|db_fingerprint): " $(SIGNOFF_LOGS)/eco_chip.log; \
-	  $(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
-	  $(MAKE) --no-print-directory signoff-eco2 || failed="$$failed signoff-eco2"; \
+	  for level in eco eco2 eco3; do \
+	    { $(MAKE) --no-print-directory signoff-$$level SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) > $(SIGNOFF_LOGS)/signoff-$$level.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/signoff-$$level.status; } & \
+	  done; \
+	  wait; \
+	  for level in eco eco2 eco3; do \
+	    echo "signoff: make signoff-$$level, log in $(SIGNOFF_LOGS)/signoff-$$level.log"; \
+	    cat $(SIGNOFF_LOGS)/signoff-$$level.log; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/signoff-$$level.status)" = 0 ] || failed="$$failed signoff-$$level"; \
+	  done; \
 	else \
 	  tail -n 30 $(SIGNOFF_LOGS)/eco_chip.log; failed="$$failed eco-chip"; \
 	fi; \
@@ -257,15 +271,18 @@ signoff-release:
 	tail -n 40 $(SIGNOFF_LOGS)/eco_release.log; \
 	signoff run signoff/baguio_eco2.toml --release --out build/signoff/eco2_release -j $(NUM_THREADS) \
 	  > $(SIGNOFF_LOGS)/eco2_release.log 2>&1 || status=1; \
-	tail -n 40 $(SIGNOFF_LOGS)/eco2_release.log; exit $$status
+	tail -n 40 $(SIGNOFF_LOGS)/eco2_release.log; \
+	signoff run signoff/baguio_eco3.toml --release --out build/signoff/eco3_release -j $(NUM_THREADS) \
+	  > $(SIGNOFF_LOGS)/eco3_release.log 2>&1 || status=1; \
+	tail -n 40 $(SIGNOFF_LOGS)/eco3_release.log; exit $$status
 
 # Continuous integration
 ci: verify place check-place check-place-bad check-floorplan check-floorplan-bad early scan-sim scan-sim-bad xcheck xcheck-bad \
   gate-audit gate-audit-bad gating-bench gating-bench-bad \
   eco-sources eco-sources-bad eco-cases-check eco-cases-check-bad eco-bench eco-bench-bad eco-verify \
-  eco2-sources eco2-bench eco2-bench-bad eco2-verify
+  eco2-sources eco2-bench eco2-bench-bad eco2-verify eco3-sources eco3-bench eco3-bench-bad eco3-verify
 	$(MAKE) --no-print-directory clock-pairs clock-pairs-bad OWN_ODB=$(BUILD_DIR)/6_place.odb
-	@echo "ci: 28 passed, 0 failed"
+	@echo "ci: 32 passed, 0 failed"
 
 # Sources of the ECO level: lock, design and both testbenches on the patched RTL
 .PHONY: eco-verify
@@ -284,8 +301,9 @@ xcheck_input_place := $(SCAN_ODB)
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
 
+# Each database gets its own work folder, so that the levels can be flushed side by side
 scan-sim: $(SCAN_ODB)
-	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --work $(BUILD_DIR)/sim/scan_shift
+	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --work $(dir $(SCAN_ODB))sim/scan_shift
 
 # The flush must reject a copy of the netlist with two scan connections of chain 2 swapped
 scan-sim-bad: $(SCAN_ODB)

@@ -83,12 +83,12 @@ signoff-eco: eco-chip
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	echo "signoff-eco: whole run into $(ECO_SIGNOFF_RUN)"; \
-	signoff run signoff/baguio_eco.toml --out $(ECO_SIGNOFF_RUN) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1; \
+	signoff run signoff/baguio_eco.toml --out $(ECO_SIGNOFF_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco.log 2>&1; \
 	tail -n 40 $(SIGNOFF_LOGS)/eco.log; \
 	tail -n 1 $(SIGNOFF_LOGS)/eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
 	for window in bist idle; do \
 	  echo "signoff-eco: $$window power run into build/signoff/eco_$$window"; \
-	  signoff run signoff/baguio_eco_$$window.toml --only power,ir --out build/signoff/eco_$$window -j $(NUM_THREADS) \
+	  signoff run signoff/baguio_eco_$$window.toml --only power,ir --out build/signoff/eco_$$window -j $(SIGNOFF_JOBS) \
 	    > $(SIGNOFF_LOGS)/eco_$$window.log 2>&1 || failed="$$failed $$window-power"; \
 	  tail -n 8 $(SIGNOFF_LOGS)/eco_$$window.log; \
 	done; \

@@ -107,12 +107,12 @@ signoff-eco2: eco2-chip $(ECO2_DIR)/reports/used_both.tsv
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	echo "signoff-eco2: whole run into $(ECO2_SIGNOFF_RUN)"; \
-	signoff run signoff/baguio_eco2.toml --out $(ECO2_SIGNOFF_RUN) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco2.log 2>&1; \
+	signoff run signoff/baguio_eco2.toml --out $(ECO2_SIGNOFF_RUN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/eco2.log 2>&1; \
 	tail -n 40 $(SIGNOFF_LOGS)/eco2.log; \
 	tail -n 1 $(SIGNOFF_LOGS)/eco2.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
 	for window in bist idle; do \
 	  echo "signoff-eco2: $$window power run into build/signoff/eco2_$$window"; \
-	  signoff run signoff/baguio_eco2_$$window.toml --only power,ir --out build/signoff/eco2_$$window -j $(NUM_THREADS) \
+	  signoff run signoff/baguio_eco2_$$window.toml --only power,ir --out build/signoff/eco2_$$window -j $(SIGNOFF_JOBS) \
 	    > $(SIGNOFF_LOGS)/eco2_$$window.log 2>&1 || failed="$$failed $$window-power"; \
 	  tail -n 8 $(SIGNOFF_LOGS)/eco2_$$window.log; \
 	done; \
