@@ -14,9 +14,11 @@ design in the Baguio-PC specification. Rules taken from either are cited here
 by section. The pad positions and bond pad centres are listed in the
 Baguio-PC pinout, which is generated from the final layout.
 
-The chip is signed off as release 1.4 (run release-1.4): release 1.3,
-rebuilt, and the metal-only change that adds ``adc_format`` on it. Its
-remaining limitations are listed at the end of these notes.
+The chip that is handed off is release 1.6 (run release-1.6): release 1.3
+with three metal-only changes, ``adc_format`` (release 1.4), the reset
+crossings (release 1.5), and writes refused and status reads kept whole at a
+core reset (release 1.6). Its remaining limitations are listed at the end of
+these notes.
 
 Supplies
 --------
@@ -67,6 +69,15 @@ Trigger                          a rise eight ``adc_clk`` periods (200 ns) or
                                  than seven periods after it is ignored, and
                                  one in between may be either)
 ===============================  ==============================================
+
+A ring write is refused from the moment ``core_rst_n`` falls. When the fall
+and a load edge meet in the two flops that hold ``refused`` (the flag and its
+bit in the reloaded frame), each can take 0 or 1. The core never copies such
+a write, so read the status after the reset and write again if ``loaded`` is
+0. A fall at least 2.7 ns before the rising edge of ``ring_clk`` at its pin
+sets both at every corner. That figure comes from a timing probe of release
+1.6 that follows the reset synchronizer's clear to its output, which
+sign-off's timing does not (run record release-1.6).
 
 While the core is in reset, ``dsp_clk``, ``dsp_data`` and ``dsp_valid`` are
 low and the ADC port drops every sample. The ring keeps its holding register
@@ -382,8 +393,8 @@ included.
 Change flow of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``adc_format`` in this way, and release 1.5 is built on
-it. Its cells, nets and targets are given in the Baguio-PC
+Release 1.4 adds ``adc_format`` in this way, and releases 1.5 and 1.6
+are built on it. Its cells, nets and targets are given in the Baguio-PC
 specification, section Metal-only change (release 1.4). The change is a
 script on release 1.3's final database. ``make eco-chip`` rebuilds that
 database from the frozen sources where needed, runs the steps below and
@@ -439,8 +450,7 @@ Change flow of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 mends the reset crossings in the same way, on release 1.4's
-final database, and is the chip that is handed off (run release-1.5b). Its
-cells, nets and
+final database. Its cells, nets and
 targets are given in the Baguio-PC specification, section Reset crossing
 change (release 1.5). ``make eco2-chip`` rebuilds release 1.4 where needed
 and writes into ``build/baguio_eco2``. The steps are those of release 1.4,
@@ -465,10 +475,28 @@ testbench's ``ring_sdo_reset`` as an extra testbench for coverage and
 mutants. ``make signoff-eco2`` signs off the change alone and writes its
 views into ``build/views_eco2``.
 
+Change flow of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 refuses ring writes from the fall of ``core_rst_n`` and clears
+the ring's status copy at a ``ring_clk`` edge, on release 1.5's final
+database. Its cells, nets and targets are given in the Baguio-PC
+specification, section Refused writes and status reads (release 1.6).
+``make eco3-chip`` rebuilds release 1.5 where needed and writes into
+``build/baguio_eco3``. The start is compared with
+``eco3/release-1.5.fingerprint``, the wiring script is
+``eco3/eco_connect.py`` with its table ``eco3/cells.tsv``, and the routing,
+splice and notch steps are release 1.5's. The change uses two spare AND
+gates and moves five pins. It adds no flop, so ``baguio_eco3`` lists nothing
+under ``except``. ``make signoff-eco3`` signs off the change alone and writes
+its views into ``build/views_eco3``, which are the hand-off views.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views``.
+``make views`` writes the views of the final layout into ``build/views``, and
+``make signoff-eco3`` those of release 1.6, the chip that is handed off, into
+``build/views_eco3``.
 
 ==================================  ============================================
 File                                Contents
@@ -494,16 +522,19 @@ sign-off.
 Limitations and open items
 --------------------------
 
-Run release-1.5b signed off every level, release 1.3 and release 1.4
-rebuilt and release 1.5's changed chip, with the release bars, and release
-1.5 is the chip that is handed off. The documents describe it. Where a board
-still carries release 1.4: there a ring write is accepted from the third
+Run release-1.6 signed off every level, release 1.3, 1.4 and 1.5 rebuilt
+and release 1.6's changed chip, with the release bars, and release 1.6 is the
+chip that is handed off. The documents describe it. Where a board still
+carries release 1.4: there a ring write is accepted from the third
 ``ring_clk`` edge after ``core_rst_n`` rises, a ring reset clears the frame at
 once, and a ring reset alone also clears the configuration crossing, with
 the faults that release 1.5 mends (a repeated command or a torn copy when the
-reset meets a copy). The first chip of release 1.5 (run release-1.5) was not
-handed off: its ``ring_sdo`` showed frame bit 0 until the first ``ring_clk``
-edge of a ring reset. These limitations remain.
+reset meets a copy). Where a board carries release 1.5: there a write whose
+load is the first ``ring_clk`` edge after ``core_rst_n`` falls, or the first
+edge after ``ring_clk`` restarts when it was stopped through the whole core
+reset, is taken with ``refused`` 0 and never reaches the core, and a status
+read whose load edge meets the fall of ``core_rst_n`` can show a mix of the
+old word and zeros. These limitations remain.
 
 - Capture is timed only at the shift rate of 25 MHz, by the shift mode, which
   covers stuck-at capture. At-speed capture is not planned, and no test
@@ -513,6 +544,19 @@ edge of a ring reset. These limitations remain.
   scan chains. In release 1.4 these are the holding, pending and active bits
   of ``adc_format``, and in release 1.5 the status crossing's ring reset
   synchronizer and the accept logic's core reset register.
+- After a core reset through which ``ring_clk`` was stopped, the ring's
+  status copy clears only at the first edge after the restart, so a read
+  loaded at that edge returns the whole status word from before the reset.
+  Read again from the second edge on.
+- A write whose load edge meets the fall of ``core_rst_n`` can leave
+  ``refused`` and its bit in the reloaded frame at different values (section
+  Power-up and reset). How close the fall must come to the edge for this is
+  estimated by a timing probe, which sign-off does not check.
+- The core's held status word has no reset. A reset that meets a send can
+  load it torn, but every reset holds the request toggle and sets the resend
+  flag, so the word is loaded again, whole, at the edge that sends it. That
+  is an argument, and no test covers it. The ADC FIFO words and the SRAM
+  contents, which no reset clears either, rest on the same kind of argument.
 - The BIST failure path (``bist_state`` 3) is not reached in simulation,
   because no input at the pins can make the fault-free macro models return a
   wrong word.

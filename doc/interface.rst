@@ -262,7 +262,8 @@ A rising edge of ``ring_clk`` with ``ring_load`` high is a load. The frame does
 not shift on that edge. If the ``write`` bit of the frame is 1 and the core is
 not in reset, the configuration and command fields are copied into the ring's
 holding register, which sends them to the core. If ``write`` is 1 while the
-core is in reset, nothing is copied and the ``refused`` status bit is set. On
+core is in reset, the core copies nothing and the ``refused`` status bit is
+set (section Resets gives the edges at which this applies). On
 the same edge the frame is reloaded for reading: the command bits read 0, the
 configuration fields read the holding register after the load, and the status
 field reads the latest status word, with ``refused`` as this load leaves it. A
@@ -480,7 +481,11 @@ Status word
 
 A core reset clears every field but ``refused``, which the ring keeps. The
 reset value of the whole word is 0, which reads "not loaded" and "BIST not
-run". The core sends its status word to the ring whenever it changes. While
+run". The ring's copy of the word takes the core reset at the first rising
+edge of ``ring_clk`` after ``core_rst_n`` falls, or after ``ring_clk``
+restarts if it was stopped when the reset fell. A read loaded at that edge
+returns the whole word from before the reset, and a read loaded at any later
+edge returns the cleared word. The core sends its status word to the ring whenever it changes. While
 ``ring_clk`` runs, a change shows in every read whose load edge comes at
 least seven ``ring_clk`` periods and 50 ns after it (750 ns at 10 MHz). After
 either reset, once both sides are out of reset, the core sends its current
@@ -523,25 +528,36 @@ Resets
      - The ring: frame, control, status copy, and both ends of the status crossing between the ring and the core
 
 Both resets are asserted asynchronously and released through a synchronizer
-in each clock domain that they reach. In the ring, the frame, its control and
-the refusal of writes follow either reset from the first rising edge of
-``ring_clk`` after the pin falls, so that no reset cuts a write at its load
-edge. The minimum low time covers four ``ring_clk`` periods, so that the
-synchronizers of the slowest domain see the reset. While the core is in reset
-the ADC port drops every sample, the display outputs are low and ring writes
-are refused. While the ring is in reset it ignores ``ring_clk`` after the
-first edge, and ``ring_sdo`` reads 0 from the reset's assertion. The core keeps its configuration through a ring reset, and the
-ring keeps its holding register through a core reset.
+in each clock domain that they reach. The minimum low time covers four
+``ring_clk`` periods, so that the synchronizers of the slowest domain see the
+reset. While the core is in reset the ADC port drops every sample, the
+display outputs are low and ring writes are refused. The core keeps its
+configuration through a ring reset, and the ring keeps its holding register
+through a core reset.
 
-A ring write is refused while the core is in reset, and at the first three
-rising edges of ``ring_clk`` after ``core_rst_n`` rises. It is accepted from
-the fourth, one edge after the configuration toggle leaves reset, whether
-``ring_clk`` runs through the reset or restarts after it.
-A write at the first rising edge of ``ring_clk`` after ``core_rst_n`` falls,
-or after ``ring_clk`` restarts when it was stopped through the whole core
-reset, is not refused. It enters the holding register but never reaches the
-core, like a write just before the reset, and ``loaded`` reads 0 until the
-next write. A write that the ring has accepted reaches the core whole however
+In the ring, the registers that a transfer loads take a reset only at a
+rising edge of ``ring_clk``, so that no reset cuts a transfer at its load
+edge. The frame and its control take a ring reset at the first edge after
+``ring_rst_n`` falls and ignore ``ring_clk`` from then until the release,
+and ``ring_sdo`` reads 0 from the reset's assertion. The ring's copy of the
+status word takes a core reset at the first edge after ``core_rst_n`` falls
+(section Status word).
+
+A ring write is refused from the moment ``core_rst_n`` falls until the third
+rising edge of ``ring_clk`` after it rises. It is accepted from the fourth,
+one edge after the configuration toggle leaves reset, whether ``ring_clk``
+runs through the reset or is stopped and restarts. The core never copies a
+refused write, and ``refused`` reads 1 in the frame reloaded at its load and
+in every later read until the next accepted write. A refused write leaves the
+holding register as it was, except at the first rising edge of ``ring_clk``
+after ``core_rst_n`` falls, or after ``ring_clk`` restarts when it was
+stopped through the whole core reset. The holding register takes a write at
+that edge whole, so the configuration fields of later reads show it, with
+``refused`` 1 and ``loaded`` 0, until the next accepted write. When
+``core_rst_n`` falls less than 2.7 ns before a load edge, the reloaded frame
+and the later reads can each show ``refused`` 0 or 1 (Baguio-PC integration
+notes, section Power-up and reset). The core never copies such a write, and
+``loaded`` reads 0 after the reset. A write that the ring has accepted reaches the core whole however
 ``ring_rst_n`` moves, because a ring reset touches neither the holding
 register nor the configuration toggle.
 

@@ -338,11 +338,11 @@ reset at the first ``ring_clk`` edge after the pin falls. The holding register
 and the toggle therefore take a write whole or not at all. Only the core reset
 clears the toggle, its synchronizer and the core's last copy of it, together
 with every register that the copy loads, so no reset can make the core copy a
-mix of old, new and cleared bits. A write while the core is in reset, or
-before the ring has seen its release, is refused and changes neither the
-holding register nor the toggle. The exception is a write at the first
-``ring_clk`` edge after ``core_rst_n`` falls, which the holding register takes
-while the reset already holds the toggle, so the core never copies it.
+mix of old, new and cleared bits. A write from the fall of ``core_rst_n``
+until the ring has seen its release is refused, and the core never copies
+it. At the first ``ring_clk`` edge after the fall the holding register still
+takes the write whole, while the reset already holds the toggle; later
+refused writes change neither.
 
 The core sends a status word by loading its held register and flipping the
 request toggle. The ring copies the held word when it sees the request and
@@ -421,17 +421,22 @@ Resets
 
 Both reset pins are active low. Each is released through a two-stage
 ``reset_sync`` in every domain that it reaches. Most registers clear as soon
-as the pin falls. The ring's frame, its control and its accept logic clear at
-the first ``ring_clk`` edge after the pin falls, so that a reset never meets
-an accepted write inside the ring. The frame takes ``ring_rst_n`` through a
-synchronizer whose second stage has no clear. The accept logic takes
-``core_rst_n`` through a register behind the ring's core reset synchronizer,
-so that it accepts a write only one edge after the configuration toggle has
-left reset. The ends of the status crossing are reset from both pins, the
-other domain's end through that domain's synchronizer. The configuration
-crossing is reset by ``core_rst_n`` alone, at both ends, together with the
-core's configuration. A reset therefore clears both ends of a crossing
-together and never looks like a write or a status update.
+as the pin falls. In the ring, every register that a transfer loads takes a
+reset only at a ``ring_clk`` edge, so that a reset never meets a transfer
+inside the ring. The frame and its control take ``ring_rst_n`` at the first
+edge after the pin falls, through a synchronizer whose second stage has no
+clear. The accept logic and the ring's status copy take ``core_rst_n`` at the
+first edge after the pin falls, through a register behind the ring's core
+reset synchronizer, which also releases them one edge after that
+synchronizer, so that the holding register and the toggle accept a write only
+once the configuration toggle has left reset. The ``refused`` flag alone
+takes the core reset as soon as the pin falls, so that every write from that
+moment on is refused. The ends of the status crossing's handshake are reset
+from both pins at once, the other domain's end through that domain's
+synchronizer. The configuration crossing is reset by ``core_rst_n`` alone, at
+both ends, together with the core's configuration. A reset therefore clears
+both ends of a crossing together and never looks like a write or a status
+update.
 
 ==============  ==========================================  ===============================
 Reset alone     Clears                                      Keeps
@@ -458,11 +463,12 @@ that it reaches must be clocked at least twice, so that it carries the reset
 value of its source whatever cycle of a transfer the reset caught. In the ring
 domain that takes two ``ring_clk`` periods, plus the period in which the reset
 fell and one period of margin, 4 x 100 ns = 400 ns. If ``ring_clk`` is stopped
-during a core reset, the ring's ends of the crossings still clear at once.
-They leave reset two ``ring_clk`` edges after the clock restarts. The ring
-refuses a write at the second and third edges and accepts one from the
-fourth, and a write at the first enters the holding register without reaching
-the core. If ``ring_clk`` is stopped during
+during a core reset, the ring's ends of the crossings' handshakes still clear
+at once, and the status copy clears at the first edge after the clock
+restarts. The crossings leave reset two ``ring_clk`` edges after the clock
+restarts. The ring refuses a write at the first three edges and accepts one
+from the fourth. A write at the first edge enters the holding register whole
+without reaching the core. If ``ring_clk`` is stopped during
 a ring reset, the frame and the ring's control clear at the first edge after
 the clock restarts, and ``ring_sdo`` reads 0 from the reset's assertion.
 
@@ -1458,9 +1464,7 @@ description (``eco2/design.json``) lists the patched copy, and its
 equivalence reference is the synthesis of that copy. Its ``[frozen]`` table
 starts from ``build/baguio_eco/final.odb`` and keeps and holds what
 ``baguio_eco`` does. The three new flops and ``spare_2_0_gate`` are listed
-under ``except``, because the clock tree comparison lists them. ``make
-signoff`` signs off ``baguio``, ``baguio_eco`` and ``baguio_eco2`` in turn,
-and ``baguio_eco2`` is the chip that is handed off.
+under ``except``, because the clock tree comparison lists them.
 
 Verification
 ~~~~~~~~~~~~
@@ -1510,9 +1514,7 @@ Targets and results
 
 Every check of sign-off must pass at all three levels, and every figure that
 release 1.4 meets must still be met. Run release-1.5b signed off every level
-with these figures. The first chip of release 1.5 (run release-1.5) failed
-the four-state simulation (``ring_sdo`` unknown until the first ``ring_clk``
-edge of the reset) and was not handed off.
+with these figures.
 
 ===================================  =================  ===========  ===========
 Figure                               Target             Release 1.4  Release 1.5
@@ -1528,6 +1530,194 @@ Nets whose wiring changed                                            48
 reset_tb on the patched RTL          5 of 5 pass                     5 of 5
 reset_tb on release 1.4's RTL        4 of 4 fail                     4 of 4
 ``ring_sdo_reset`` without the gate  fails                           fails
+Four-state simulation, netlist       no unknown output  pass         pass
+===================================  =================  ===========  ===========
+
+Refused writes and status reads (release 1.6)
+---------------------------------------------
+
+Release 1.6 makes a core reset refuse every ring write from the moment
+``core_rst_n`` falls, and keeps a status read that meets the reset whole
+(section Resets). Like release 1.5, the change is made in the metal and via
+layers alone, on release 1.5's final database as make rebuilds it, with the
+spare cells of section Spare cells.
+
+Logic
+~~~~~
+
+The RTL change is a patch (``eco3/rtl.patch``) that make applies after
+release 1.5's patches.
+
+- ``ctrl_ring`` gains ``core_reset_now``, taken from ``!core_rst_ring_n``,
+  which follows ``core_rst_n`` at once. ``refuse`` becomes
+  ``write_request & (core_in_reset | core_reset_now)``, while ``accept``
+  keeps ``core_in_reset`` from the register that follows the synchronizer by
+  one edge. At the first ``ring_clk`` edge after the fall a write is
+  therefore both accepted into the holding register and refused. The toggle
+  is held in reset, so the core never copies it.
+- ``ring_cdc`` clears ``status_copy`` through a new input
+  ``ring_copy_rst_n``, which is ``ring_rst_status_n & core_rst_accept_n``.
+  The core reset reaches the copy at the first ``ring_clk`` edge after the
+  fall, after the frame has loaded it. The handshake (``u_request_sync`` and
+  ``acknowledge``) stays on ``ring_xrst_n``, which clears at once, so that a
+  core end that restarts while ``ring_clk`` is stopped never sees a stale
+  acknowledge.
+
+The ring reset is unchanged: it still clears the status copy at once. The
+frame that loads at that instant clears at the same edge, and ``ring_sdo`` is
+held low from the assertion, so no torn word is shifted out.
+
+Two flops sample ``core_reset_now`` at a load edge: ``refused`` and frame bit
+177, the ``refused`` bit of the reloaded frame. If the fall meets that edge,
+each can take 0 or 1 and the two can differ. Neither can tear a field, and
+the core never copies such a write.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The change uses two spare cells, listed with every signal pin and its net in
+``eco3/cells.tsv``. No flop and no clock net is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Cell
+     - Master
+     - Use
+   * - ``spare_2_1_and2``
+     - ``sg13g2_and2_1``
+     - ``accept & core_rst_ring_n`` into B1 of ``refused_next``'s a21oi
+       (``_49643_``), which then sets ``refused`` on a write from the moment
+       the core reset falls
+   * - ``spare_2_0_and2``
+     - ``sg13g2_and2_1``
+     - ``core_rst_ring_n & ring_rst_status_n``, the clear of the status
+       handshake's ring end
+
+Pins that move to other nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pin
+     - From
+     - To
+   * - ``_49643_/B1``, the ``refused_next`` gate
+     - ``net11554``, a copy of ``accept``
+     - ``reset_crossing_accept_kept``
+   * - ``u_request_sync`` (both stages) and ``acknowledge``, ``RESET_B``
+     - ``net11514``, a copy of ``ring_xrst_n``
+     - ``reset_crossing_handshake_rst_n``
+   * - ``_49025_/A``, the ``ring_xrst_n`` gate, now the status copy's clear
+     - ``u_core.core_rst_ring_n``
+     - ``reset_crossing_core_rst_accept_n``
+
+Build
+~~~~~
+
+The change is built from the rebuilt release 1.5 database
+(``build/baguio_eco2/final.odb``) into ``build/baguio_eco3`` with release
+1.5's scripts: ``eco2/eco_dangling.py``, ``eco/eco_branches.py``,
+``eco/eco_splice.py`` and ``eco2/eco_notch.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``make eco3-sources``
+     - Copies ``rtl/`` and ``model/`` to ``build/eco3/src`` and applies the
+       patches of releases 1.4 and 1.5 and ``eco3/rtl.patch``.
+   * - ``make eco3-bench``
+     - Runs all eight cases of ``reset_tb`` on skewed copies of the patched
+       crossing. ``eco3-bench-bad`` must see the three new cases fail on
+       release 1.5's RTL, each for its own fault.
+   * - ``make eco3-verify``
+     - Runs sign-off's lock, design and bench checks of ``baguio_eco3``.
+   * - ``make eco3-chip``
+     - Compares the start with ``eco3/release-1.5.fingerprint``, runs
+       ``eco3/eco_connect.py`` and release 1.5's routing, splice and notch
+       scripts and the final stage, writes the GDS with release 1.5's fill,
+       and synthesizes the patched RTL.
+   * - ``make signoff-eco3``
+     - Signs off ``baguio_eco3`` with its BIST and idle power runs, its own
+       checks (the spare audit with the cells of all three changes), the scan
+       flush, the four-state simulation, the ADC format testbench on its
+       netlist and the views (``build/views_eco3``).
+
+Sign-off
+~~~~~~~~
+
+The level ``baguio_eco3`` includes the same locked limits. Its design
+description (``eco3/design.json``) lists the patched copy, and its
+equivalence reference is the synthesis of that copy. Its ``[frozen]`` table
+starts from ``build/baguio_eco2/final.odb`` and keeps and holds what
+``baguio_eco2`` does, with nothing under ``except``, since the change adds no
+clock sink. ``make signoff`` signs off ``baguio`` first and then
+``baguio_eco``, ``baguio_eco2`` and ``baguio_eco3`` side by side, and
+``baguio_eco3`` is the chip that is handed off.
+
+Verification
+~~~~~~~~~~~~
+
+``eco2/tests/skew_crossing.py`` also makes the clear reach
+``status_copy[63:32]`` 40 ps after ``status_copy[31:0]``. ``eco3-bench``
+builds ``reset_tb`` with ``RESET_TB_REFUSE_AT_FALL``, under which
+``core_reset_load`` expects ``refused`` at 1 and the new write whole in the
+holding register at every point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - What it shows
+   * - core_reset_first_write
+     - With ``ring_clk`` running, ``core_rst_n`` falls at 18 points from 95
+       ns to 10 ns before the load edge of a write, which is the first edge
+       after the fall. The reloaded frame and a later read show ``refused``
+       1, the new write in the configuration fields and ``loaded`` 0, and the
+       core stays on its defaults. A last point drops both resets together.
+       The ring reset then clears the frame and ``refused`` just after the
+       edge, and only ``loaded`` 0 shows that the write was lost.
+   * - core_reset_stopped_write
+     - With ``ring_clk`` stopped before the load edge, ``core_rst_n`` pulses
+       low for 400 ns. Writes at the first, second and third edges after the
+       restart are refused and never copied, only the first enters the
+       holding register, and a write at the fourth edge is accepted.
+   * - core_reset_status_read
+     - With the status copy holding bits in both halves, ``core_rst_n``
+       falls at 180 points across a ring period around the load edge of a
+       read, 5 ps apart within 200 ps of the edge and 1 ns apart elsewhere.
+       Every read shows the old word or 0 outside ``refused``.
+
+Sign-off of ``baguio_eco3`` runs ``core_reset_first_write`` and
+``core_reset_stopped_write``, which read the pins alone, with
+``ring_sdo_reset`` as extra testbenches for coverage and mutants.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every check of sign-off must pass at all four levels, and every figure that
+release 1.5 meets must still be met. Run release-1.6 signed off every level
+with these figures.
+
+===================================  =================  ===========  ===========
+Figure                               Target             Release 1.5  Release 1.6
+===================================  =================  ===========  ===========
+Power, last B pulse                  82.76 to 83.16 mW  82.96 mW     82.96 mW
+Power, BIST interval                 41.90 to 42.30 mW  42.10 mW     42.10 mW
+Power, idle                          18.48 to 18.88 mW  18.68 mW     18.68 mW
+Skew, functional ``core_clk`` sinks  at most 0.45 ns    0.362 ns     0.362 ns
+Setup slack, func, slow corner       not negative       +0.180 ns    +0.180 ns
+Hold slack, every mode and corner    not negative       +0.053 ns    +0.053 ns
+Cells added by the change            none                            0
+Nets whose wiring changed                                            17
+reset_tb on the patched RTL          8 of 8 pass                     8 of 8
+New cases on release 1.5's RTL       3 of 3 fail                     3 of 3
 Four-state simulation, netlist       no unknown output  pass         pass
 ===================================  =================  ===========  ===========
 

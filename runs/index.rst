@@ -12,7 +12,8 @@ adc-format-01 and adc-format-02 the metal-only change of release 1.4,
 release-1.4 its release run, reset-crossing-01 the reset crossing change of
 release 1.5, release-1.5 its first release run, reset-crossing-02 the
 ``ring_sdo`` gate that its four-state simulation called for, and
-release-1.5b the release run that signed release 1.5 off. Slacks are at
+release-1.5b the release run that signed release 1.5 off, and release-1.6
+the change and release run of release 1.6. Slacks are at
 the slow corner in mode ``func`` (setup) and at the fast corner (hold), in ns.
 Area is placed standard-cell area without fill, and cells are the logic
 cells of synthesis. A dash means that the run did not reach or measure the
@@ -241,3 +242,13 @@ figure. From route-02 on the figures are sign-off's.
      - 0
      - 864,638
      - 42,547
+   * - release-1.6
+     - cb88351
+     - every level from a fresh clone with an empty build folder: ``baguio`` 29 and ``baguio_eco``, ``baguio_eco2``, ``baguio_eco3`` 30 checks passed, each with every own check, the scan flush and the four-state simulation; release bars started, not ended when recorded
+     - +0.180
+     - 0.000
+     - +0.053
+     - -
+     - 0
+     - 864,638
+     - 42,240
