@@ -244,7 +244,7 @@ figure. From route-02 on the figures are sign-off's.
      - 42,547
    * - release-1.6
      - cb88351
-     - every level from a fresh clone with an empty build folder: ``baguio`` 29 and ``baguio_eco``, ``baguio_eco2``, ``baguio_eco3`` 30 checks passed, each with every own check, the scan flush and the four-state simulation; release bars started, not ended when recorded
+     - every level from a fresh clone with an empty build folder: ``baguio`` 29 and ``baguio_eco``, ``baguio_eco2``, ``baguio_eco3`` 30 checks passed, each with every own check, the scan flush and the four-state simulation; release bars passed at all four levels (30, 31, 31 and 31 checks)
      - +0.180
      - 0.000
      - +0.053

@@ -236,6 +236,16 @@ jobs each, from the clone moved to the record commit 9f06a4f:
    signoff run signoff/baguio_eco2.toml --release --out build/signoff/eco2_release -j 4
    signoff run signoff/baguio_eco3.toml --release --out build/signoff/eco3_release -j 4
 
-They had not ended when this record was written; DRC alone took 71 minutes
-in the run above. Release 1.6 is therefore signed off by run release-1.6
-without its release bars.
+They ended between 14:44 and 14:45:
+
+.. code-block:: text
+
+   SIGNOFF PASS baguio: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS baguio_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS baguio_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 1080 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS baguio_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+The last block is ``baguio_eco3``'s.

@@ -31,7 +31,7 @@ build folder, at 8 threads, in one `make signoff SIGNOFF_FLAGS=--record`
 (release 1.3, 29 checks), `baguio_eco`, `baguio_eco2` and `baguio_eco3`
 (release 1.6, 30 checks each), and every own check, the scan flush, the
 four-state simulation and the ADC format testbench pass on each changed
-netlist. The release bars (`signoff run ... --release` at each level, from the record commit 9f06a4f) were started at 14:17 and had not ended when this was written, so release 1.6 is signed off without them; run record release-1.6 says how far they got. The patches and scripts of releases 1.4 and 1.5 build the
+netlist. The release bars (`signoff run ... --release` at each level, from the record commit 9f06a4f, side by side) end in `SIGNOFF PASS baguio: 30 passed`, `SIGNOFF PASS baguio_eco: 31 passed`, `SIGNOFF PASS baguio_eco2: 31 passed` and `SIGNOFF PASS baguio_eco3: 31 passed`, the lock and the record (21 of 21) included. The patches and scripts of releases 1.4 and 1.5 build the
 database that release 1.6 starts from, so they stay in the build and in CI.
 
 ![Release 1.6](doc/figures/baguio_eco3_routed.png)
